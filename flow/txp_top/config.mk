@@ -108,7 +108,18 @@ export PRE_CTS_TCL             = $(TOP_FLOW)/clock_tree_setup.tcl
 export POST_CTS_TCL            = $(TOP_FLOW)/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export TOP_SDC_FILE            = $(SDC_FILE)
-export HOLD_SLACK_MARGIN       = 8
+
+# Repair margins, from the tree on. Sign-off's extraction of run T06b read
+# heavier wires than the global-route estimates that the flow repaired on:
+# 617 pins over the slew limit at SS against 231 at global route (long
+# broadcast nets such as the fill bus, where the repair's own estimate saw no
+# miss), setup 60 to 80 ps worse than the flow's last figure (-59.5 ps in the
+# coalescer, -78.4 ps on a scan input), and hold at FF 28 ps worse on the
+# drain return (+2.6 ps at global route, -25.7 ps at sign-off).
+export SLEW_MARGIN             = 30
+export CAP_MARGIN              = 20
+export SETUP_SLACK_MARGIN      = 30
+export HOLD_SLACK_MARGIN       = 25
 
 # ----------------------------------------------------------------------------
 # Routing

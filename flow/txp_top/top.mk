@@ -53,7 +53,7 @@ $(TOP_WORK)/cts.digest: FORCE
 	$(call digest,$(TOP_CTS_INPUTS),$(TOP_CONFIG),Clock)
 
 $(TOP_WORK)/route.digest: FORCE
-	$(call digest,,$(TOP_CONFIG),Routing)
+	$(call digest,$(PROJECT)/flow/txp_top/grt_repair.tcl,$(TOP_CONFIG),Routing)
 
 $(TOP_WORK)/final.digest: FORCE
 	$(call digest,,$(TOP_CONFIG),Finishing)
@@ -143,22 +143,27 @@ $(TOP_WORK)/cts.done: $(TOP_WORK)/scan.done $(TOP_WORK)/cts.digest
 	touch $@
 
 # Detailed routing starts only from a global route without overflow (the flow
-# stops on one) and with setup slack at SS no worse than TOP_ROUTE_SETUP_FLOOR ps.
+# stops on one) and with setup slack at SS no worse than TOP_ROUTE_SETUP_FLOOR ps
+# after the project's repair step (grt_repair.tcl), which reads the flow's
+# result and writes 5_1_grt.odb again.
 TOP_ROUTE_SETUP_FLOOR  ?= -20
 
 $(TOP_WORK)/grt.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.digest
 	$(TOP) clean_route
 	$(TOP) do-grt
-	@awk -v floor=$(TOP_ROUTE_SETUP_FLOOR) '/"globalroute__timing__setup__ws"/ { found = 1; \
-	   gsub(/[^-0-9.e]/, "", $$2); print "global route setup WNS " $$2 " ps, floor " floor; low = $$2 + 0 < floor } \
-	   END { exit !found || low }' FS=: $(TOP_LOGS)/5_1_grt.json
+	for suffix in odb sdc; do cp $(TOP_RESULTS)/5_1_grt.$$suffix $(TOP_RESULTS)/5_1_grt_flow.$$suffix; done
+	$(TOP) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+	@awk -v floor=$(TOP_ROUTE_SETUP_FLOOR) '/FLW-0730.*after:/ { found = 1; \
+	   match($$0, /setup WNS [-0-9.]+/); wns = substr($$0, RSTART + 10, RLENGTH - 10); \
+	   print "global route setup WNS " wns " ps, floor " floor; low = wns + 0 < floor } \
+	   END { exit !found || low }' $(TOP_LOGS)/5_1_grt_repair.log
 	touch $@
 
 $(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
 	$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP_WORK)/final.done: $(TOP_WORK)/route.done $(TOP_WORK)/final.digest $(SLICE_WORK)/eco_vt.done
+$(TOP_WORK)/final.done: $(TOP_WORK)/route.done $(TOP_WORK)/final.digest $(SLICE_WORK)/eco_slew.done
 	$(TOP) clean_finish
 	$(TOP) do-finish
 	$(TOP) do-gds
