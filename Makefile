@@ -166,9 +166,10 @@ SLICE_ECO_RESULTS      := $(SLICE_WORK)/results/asap7/txp_slice/eco
 
 # The first round repairs and routes again; the second swaps thresholds on its
 # extracted result, which leaves the routing as it is. 6_route.* keeps the
-# first round's result as the second round's input.
+# first round's result as the second round's input. The third repairs slew,
+# capacitance and clock slew with wider margins and routes the changed nets.
 .PHONY: slice-eco
-slice-eco: $(SLICE_WORK)/eco_vt.done
+slice-eco: $(SLICE_WORK)/eco_slew.done
 
 $(SLICE_WORK)/eco.done: $(SLICE_WORK)/final.done $(PROJECT)/flow/txp_slice/eco.tcl
 	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_WORK)/logs/asap7/txp_slice/eco $(SLICE_WORK)/reports/asap7/txp_slice/eco
@@ -185,6 +186,14 @@ $(SLICE_WORK)/eco.done: $(SLICE_WORK)/final.done $(PROJECT)/flow/txp_slice/eco.t
 $(SLICE_WORK)/eco_vt.done: $(SLICE_WORK)/eco.done $(PROJECT)/flow/txp_slice/eco_vt.tcl
 	for suffix in odb sdc spef; do cp $(SLICE_ECO_RESULTS)/6_route.$$suffix $(SLICE_ECO_RESULTS)/6_eco_vt_in.$$suffix; done
 	$(SLICE_ECO) run RUN_SCRIPT=$(PROJECT)/flow/txp_slice/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$(SLICE_ECO) do-6_report
+	$(SLICE_ECO) do-gds
+	touch $@
+
+$(SLICE_WORK)/eco_slew.done: $(SLICE_WORK)/eco_vt.done $(PROJECT)/flow/txp_slice/eco_slew.tcl
+	for suffix in odb spef; do cp $(SLICE_ECO_RESULTS)/6_final.$$suffix $(SLICE_ECO_RESULTS)/6_eco_slew_in.$$suffix; done
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_eco_slew_in.sdc
+	$(SLICE_ECO) run RUN_SCRIPT=$(PROJECT)/flow/txp_slice/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew
 	$(SLICE_ECO) do-6_report
 	$(SLICE_ECO) do-gds
 	touch $@
