@@ -30,5 +30,7 @@ S06        slice    sign-off        +5.4       0            +3.3      0         
 T06a       top      global route    -10.3      n/a          +7.8      1,356     n/a    n/a         top_t06_strip
 T06b       top      global route    +1.3       0            +2.6      0         n/a    n/a         top_t06_strip
 T06b       top      final           -70.9      -945.0       -22.8     0         0      n/a         top_t06_strip
+S07        slice    sign-off        +4.4       0            +2.5      0         0      5,402       slice_s07_eco_slew
+T07        top      global route    +2.5       0            +13.2     0         n/a    n/a         top_t07_margins
 B01        bench    RTL             n/a        n/a          n/a       n/a       n/a    n/a         bench_b01_tile_rate
 =========  =======  ==============  =========  ===========  ========  ========  =====  ==========  =====================

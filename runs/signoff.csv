@@ -4,15 +4,15 @@ txp_slice,bench_power_to_ns,3538
 txp_slice,bench_tile_cycles,128
 txp_slice,bench_tile_cycles_blocked,128
 txp_slice,bench_tile_cycles_swizzled,128
-txp_slice,cell_area_um2,5402.01
+txp_slice,cell_area_um2,5402.24
 txp_slice,core_area_um2,12899.6
 txp_slice,die_area_um2,13121
 txp_slice,excepted_endpoints,0
 txp_slice,exceptions,1
-txp_slice,hold_slack_ns,0.003264
+txp_slice,hold_slack_ns,0.002478
 txp_slice,period_ns,1
-txp_slice,power_mw,67.6165
-txp_slice,setup_slack_ns,0.005374
+txp_slice,power_mw,67.6156
+txp_slice,setup_slack_ns,0.004394
 txp_slice,synth_cells,33082
 txp_slice,timed_endpoints,22716
-txp_slice,wire_length_um,403691
+txp_slice,wire_length_um,403529
