@@ -22,9 +22,9 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_core at SS, slice | 1.000 ns, setup slack >= 0 | +5.4 ps routed and extracted, sign-off | S06, b18037a |
+| clk_core at SS, slice | 1.000 ns, setup slack >= 0 | +4.4 ps, SIGNOFF PASS of the whole slice run | S07, 084f2ef |
 | clk_core at SS, top | 1.000 ns, setup slack >= 0 | sign-off: -78.4 ps in func (87 endpoints, `scan_in` ports to the slices' `scan_in` pins), -59.5 ps in func_off (coalescer); +1.3 ps at global route | T06b, fe3c2f6 |
-| Hold at SS and FF | >= 0 | slice +3.3 ps at FF, sign-off; top -25.7 ps at FF on 58 drain return registers, sign-off | S06, T06b |
+| Hold at SS and FF | >= 0 | slice +2.5 ps at FF, sign-off; top -25.7 ps at FF on 58 drain return registers, sign-off | S07, T06b |
 | Throughput, 64 x 64 BF16 tile | <= 128 cycles | 128 (row-major, 8 x 4 blocked and swizzled sources) | bench `+test=workload`, 264c669 |
 | Drain read latency | <= 7 cycles | 6 cycles, fixed by design, checked by an RTL assertion | bench, 264c669 |
 | Insertion delay, skew | <= 595 ps, <= 100 ps | flat, not final (1,421 top clock nets without parasitics): insertion up to 538.8 ps at SS, skew 172.8 ps at SS and 112.7 ps at FF; port registers spread 98.8 ps at sign-off against 50 ps | `make clock-flat`, T06b |
@@ -32,34 +32,34 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 | Slice utilization | 54% | 55.2% placed, 59.5% after the tree and repair | S05 |
 | Channels between slices | <= 12 um | 10.0 um | T06b |
 | Outline | about 2:1 | 410.5 x 227.5 um, 1.80:1, after the strip was raised to 84 um for routing | T06b, f049e9a |
-| Static IR drop, both rails | <= 3% at 1.25 x peak (slice share 0.8% at peak) | slice alone 0.60% on VDD_SW and VSS; top not measured | S06, b18037a |
+| Static IR drop, both rails | <= 3% at 1.25 x peak (slice share 0.8% at peak) | slice alone 0.60% on VDD_SW and VSS; top not measured | S07, 084f2ef |
 | Cells, slice | 24,000 planned | 29,343 logic cells and 4,977 flops at synthesis | S05 |
 | Cells, top | 18,000 planned | 22,548 logic and 12,696 sequential cells at synthesis | T03 |
-| Scan | 20 chains, pwr_off_req low while shifting | slice: 4 chains flush on the final ECO netlist; top: all 20 chains flushed on the placed T05 top, not yet on a final top | S06; T05 |
+| Scan | 20 chains, pwr_off_req low while shifting | slice: 4 chains flush on the final ECO netlist; top: all 20 chains flushed on the placed T05 top, not yet on a final top | S07; T05 |
 | Power-off simulation | known outputs, packets accepted, correct transpose after power-up | POWEROFF PASS | `make fourstate`, 95748be |
 | Mutants | 85% of 30, 70% of 20 in control | top passes; slice 27 of 30 and 16 of 20 with its own bench | CI, d38940c |
 
 ## Status
 
-Leonid-TXP is not signed off. The figures above come from commits b18037a (slice, run S06) and fe3c2f6 (top, run
-T06b; the net naming fix made after it changes the top from its clock tree on) and the runs named in the table; `runs/runs.rst` lists every run. The RTL is frozen at 264c669, and CI now
-also runs the coverage check at both levels.
+Leonid-TXP is not signed off: the slice is, the top is not. The slice figures above come from commit 084f2ef
+(run S07), the top's from fe3c2f6 (run T06b), and the other rows from the runs and commits that they name;
+`runs/runs.rst` lists every run. The RTL is frozen at 264c669.
 
-The slice was repaired on its routed database in two ECO rounds (`make slice-eco`, run S06): a repair on the
-extracted parasitics followed by a full detailed route, then threshold swaps that keep every cell's layout. Its
-whole `signoff` run passed 24 checks, slack among them (setup +5.4 ps at SS, hold +3.3 ps at FF), and recorded its
-figures. It fails electrical (25 slew pins up to 0.444 ns and one capacitance pin) and one register clock pin's slew
-at TT (69.1 ps against 60 ps), which are listed in `signoff/pending`.
+The slice ends in three ECO rounds on its routed database (`make slice-eco`): a repair on the extracted parasitics
+with a full detailed route, threshold swaps that keep every cell's layout, and (run S07) the sizing of each driver
+over a slew or capacitance limit with the move of one far register clock pin to a nearer leaf, after which only the
+changed nets are routed again. Its whole `signoff` run ends with SIGNOFF PASS (28 checks; setup +4.4 ps at SS,
+hold +2.5 ps at FF), and its figures are in `runs/signoff.csv`. The pass rests on the transpose buffer SRAM's
+typical-only timing view, on DRC over 36 of the die's 150 windows as the command samples them, on LVS by tracing
+metal to the cells' pins (the kit has no LVS deck), and on mutants caught with the slice's own bench: by the top's
+bench alone, which is what binds at a release, 73.3% of 30 are caught against 85%.
 
-The top's strip was raised from 56 to 84 um, since about 2,300 nets crossed one vertical line beside the coalescer
-banks against about 1,550 derated tracks, and global routing of run T05 never removed its overflow. With the
-designed clock trunk and H, and tree buffers limited to BUFx12, run T06b routed with no overflow, detailed routing
-ended with 0 violations, and the top was streamed with the slices' GDS. The sign-off command ran on it in every
-mode: lock, size, design, SDC, constrained, exceptions, placement, macros, grid, routing, corners, LVS and DRC
-(194 of 966 windows, as the command samples them) pass; slack,
-clocks and electrical fail as listed in `signoff/pending`. The clock cells placed by the top's own tree script share
-their names with their output nets, so the final netlist cannot be read by gatesim, equiv, rtl, structure,
-crossings, power and ir; the script is fixed, and the top must run again from its clock tree.
+The top runs again from its clock tree (run T07), since the clock cells of run T06b shared their names with their
+output nets and its final netlist could not be read. T07 repairs with slew, capacitance, setup and hold margins, and
+a project step after the global route (`flow/txp_top/grt_repair.tcl`) routes the clock nets on M4 to M7 and repairs
+once more: T07 went to detailed routing with setup +2.5 ps, hold +13.2 ps and one pin over the slew limit (the H's
+east arm, 377 ps), against +1.3 ps, +2.6 ps and 231 pins for T06b. The sign-off figures of the top above are still
+those of T06b (`runs/top_t06_strip.rst`).
 
 Closed:
 - The specification, interface, integration notes and design review in `doc/`, with the findings of the plan's
@@ -68,8 +68,7 @@ Closed:
   eleven runs, which pass in `signoff run --only bench` at both levels. The sustained workload runs at 128 cycles a
   tile. Coverage passes at both levels.
 - Constraints of every mode at both levels, which pass `signoff run --early` at both levels.
-- The slice from RTL to GDS and through two ECO rounds with no routing violation, slack met at sign-off and a drop
-  inside its share (runs S05 and S06).
+- The slice from RTL to GDS, three ECO rounds, and SIGNOFF PASS of its whole run (run S07).
 - Scan stitching of both levels by the project's own script; the slice's four chains flush on its final netlist,
   and all 20 chains flushed on the placed top of run T05.
 - The top's designed clock tree (trunk from the southwest corner, H to the four slice clock gates, register groups
@@ -78,21 +77,15 @@ Closed:
   layout check, each seen to fail on a bad input.
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
   placement, the early runs, the floorplan check and the four-state simulations. It passed on a clean clone of
-  b18037a with an empty HOME (44 minutes at 2 threads a job).
+  52ed9bb with an empty HOME (42 minutes at 2 threads a job).
 
 Open:
-- Slice: 25 slew pins, one capacitance pin and one clock pin's slew (run S06), for another ECO round with buffers
-  and its routing.
-- Top: a new run from the clock tree with the net names fixed, then the whole sign-off run, including gatesim,
-  equiv, the crossings, power and the bump-fed drop, which could not read the netlist of T06b. Setup -78.4 ps (scan ports to the slices' scan inputs in func mode) and -59.5 ps (coalescer in
-  func_off), hold -25.7 ps at FF on the drain return from the slices, port register skew 98.8 ps against 50 ps and
-  617 slew pins at SS (run T06b).
-- Flat timing ran on T06b with the slice ECO netlists (func SS setup -238.1 ps, hold -34.7 ps at FF), but 1,421
-  clock nets of the top carry no parasitics there for the same naming fault, so its figures are not final. The flat
-  clock measurement failed on skew (172.8 ps at SS) on the same inputs. The drop sum, the IR maps and
-  `make handoff` were not run on T06b. Flat timing and
-  the flat clock measurement fail on each of their bad inputs, and the drop sum on three of its four (the fourth
-  needs the top's run).
+- Top: the detailed route, final stage and whole sign-off run of T07, then the drop sum, the IR maps, `make handoff`,
+  the top's scan flush on a final netlist, and flat timing and the flat clock measurement on final parasitics. On
+  T06b sign-off found setup -78.4 ps (func) and -59.5 ps (func_off), hold -25.7 ps at FF, port register skew 98.8 ps
+  against 50 ps and 617 slew pins; gatesim, equiv, rtl, structure, crossings, power and ir could not read it.
+- The H's east arm has no repeater and reaches its buffer with a 377 ps edge at global route (T07); the top's
+  register groups spread from 538 to 643 ps at WC after the tree, over the 595 ps cap, and about 100 ps wide.
 - The outline is 1.80:1 against about 2:1 (design review S3); a strip of about 70 um has not been tried.
 - `get_lib_cells -quiet` in the top's constraints (design review S5) and `rst_n` through seven cells to a register
   (S6) wait for the next change that synthesizes the top again.
@@ -134,7 +127,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | `.ci/run` | The CI test command: installs missing Debian packages, then `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` on both levels, the floorplan check and the four-state simulations |
 | `make slice-place`, `make top-place` | Synthesis, floorplan and placement of each level |
-| `make slice-final`, `make slice-eco` | The slice to GDS, and the two ECO rounds on the routed database |
+| `make slice-final`, `make slice-eco` | The slice to GDS, and the three ECO rounds on the routed database |
 | `make top-scan`, `make top-cts`, `make top-route`, `make top-final` | The top's later stages, each from the one before |
 | `make scan-top` | Scan shift simulation of all 20 chains, with the slice netlists inside the top |
 | `make fourstate` | Icarus power-off and reset simulations |
