@@ -32,5 +32,6 @@ T06b       top      global route    +1.3       0            +2.6      0         
 T06b       top      final           -70.9      -945.0       -22.8     0         0      n/a         top_t06_strip
 S07        slice    sign-off        +4.4       0            +2.5      0         0      5,402       slice_s07_eco_slew
 T07        top      global route    +2.5       0            +13.2     0         n/a    n/a         top_t07_margins
+T07        top      sign-off        -23.1      -158.7       -13.0     0         0      10,310      top_t07_margins
 B01        bench    RTL             n/a        n/a          n/a       n/a       n/a    n/a         bench_b01_tile_rate
 =========  =======  ==============  =========  ===========  ========  ========  =====  ==========  =====================

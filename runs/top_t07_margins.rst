@@ -57,3 +57,91 @@ Pins over the slew limit               231              1
 
 The one pin left over the slew limit is ``clock_h_east/A`` at 377 ps: the east arm of the H, about 103 um from the
 centre buffer, has no repeater, and the repair does not touch clock nets. The west arm stays under the limit.
+
+4 Routing
+=========
+
+Detailed routing of T07 reached 0 violations after 14 iterations (28,287, 4,860, 3,636, 231, 82, 36, 36, 2, 2, 1, 1,
+1, 1, 0) and took 3 hours 3 minutes at 8 threads, against 2 hours 12 minutes for T06b. The last violation, from
+the 8th iteration to the 13th, was a metal spacing fault on M4 between a VDD strap and the clock net
+``clknet_0__40250_`` at x = 207.7 um, y = 21.3 um, among the clock trunk's cells, where T06b's last 15 had also
+stood.
+
+5 Final Report
+==============
+
+The flow's final report after extraction gives the following figures.
+
+=====================================  ===================  ===================
+Figure                                 T06b final           T07 final
+=====================================  ===================  ===================
+Setup WNS, flow constraints            -70.9 ps             -23.1 ps
+Setup TNS                              -945.0 ps            -139.2 ps
+Hold WNS at FF                         -22.8 ps             -14.3 ps
+Pins over the slew limit               617                  2
+Standard cells                         66,376               74,884
+=====================================  ===================  ===================
+
+6 Sign-off
+==========
+
+The sign-off command ran on the final database and GDS of T07 in three parts at once, for time (the logic checks;
+the layout, power and timing checks; DRC and LVS), so the run is not whole and records no figures. Bench,
+coverage and mutants were left to CI. The net naming fault of T06b is gone: gatesim, equiv, crossings, power and
+parasitics now pass. The following items fail.
+
+===================  =====================================================================================
+Check                Item
+===================  =====================================================================================
+slack                func SS setup -23.1 ps on 23 endpoints (``u_coalescer.read_slot[0]`` to
+                     ``return_units[2]``); hold -13.0 ps at FF on 56 endpoints and -2.1 ps at TT
+                     (``u_rd_port.beat_data`` to ``fill_data``); shift SS setup -5.5 ps on one endpoint
+                     (``pwr_off_ack`` to a drain return register)
+electrical           2 pins over 0.32 ns at SS: ``clock_h_east/A`` at 0.346 ns and ``hold28663/Y`` at
+                     0.332 ns
+ir                   drop 5.99% on VDD at a coalescer SRAM and 8.69% on VDD_SW at ``u_slice0``, against
+                     1.6%; the VSS bump at (14.552, 219.28) lies on no VSS wire, so VSS was not solved
+rtl                  32 of 777 outputs and 947 of 12,743 registers' next states differ from the RTL;
+                     404 registers of the RTL and 108 of the netlist have no partner
+structure            59 constant outputs (from ``cpl_data[19]``) and 9 unread inputs (``m_axi_bid``,
+                     ``m_axi_rid`` and others) that have no [[allow]] entry yet
+===================  =====================================================================================
+
+Lock, size, placement, design, grid, corners, macros, routing and LVS pass.
+
+Power at sign-off is 370.8 mW on the sustained workload, with the SRAMs' power only as their views state it, so it
+is an estimate.
+
+7 Drop
+======
+
+The ir check fed the grid from the bump list of ``signoff/txp_top.toml``. VDD dropped 5.99% (42.0 mV), highest at the
+coalescer SRAMs, and VDD_SW 8.69% (60.8 mV) at the slices' pins, against the top's share of 1.6%. The VDD_SW drop is
+nearly even over the four slices (56.8 to 60.8 mV), so it lies mostly in a path that all four share rather than in
+the distance to the nearest bump; this has not been traced yet. The VSS bump at (14.552, 219.28) lies on no VSS
+wire, so VSS was not solved and ``make ir-sum`` fails on the missing VSS log. ``make ir-maps`` drew
+``runs/ir_top_vdd.png`` and ``runs/ir_top_vdd_sw.png`` from this run.
+
+8 Flat Timing
+=============
+
+``make flat-timing`` read the final netlist and parasitics of T07 with a copy of the slice of S07 at each slice
+instance. Every clock net now carries parasitics. The following table gives its worst slack by mode, in ps, with
+the failing endpoints in parentheses.
+
+==========  ======  ==============  ==============  ==========================================
+Mode        Corner  Setup           Hold            Worst place
+==========  ======  ==============  ==============  ==========================================
+func        SS      -136.7 (72)     +5.6            setup from ``scan_in`` into the slices
+func        FF      +53.0           -14.9 (248)     hold in the top's read port
+func_off    SS      -23.1 (8)       +5.6            setup in the coalescer
+func_off    FF      +177.6          -13.0 (53)      hold in the top's read port
+shift       SS      -5.5 (1)        +5.6            setup from ``pwr_off_ack``
+shift       FF      +322.5          -14.9 (248)     hold in the top's read port
+==========  ======  ==============  ==============  ==========================================
+
+The func SS misses run from the ``scan_in`` ports over a long top wire into the slices' scan inputs, whose first
+cell is an HB4xp67 hold cell: with the slow edge at its input it takes 461 ps (``scan_in[14]`` into slice 2). The
+top's sign-off, which times the slice by its Liberty view, found no miss worse than -23.1 ps, so the view does not
+carry the cell's delay at that edge. Into the slices, setup is -98.6 ps (slice 3) and -43.3 ps (slice 2) at SS, against +57.4 and +95.1 ps for
+slices 0 and 1; at T06b the fill bus had given -238.1 ps into slice 0.

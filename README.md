@@ -9,7 +9,7 @@ which is switched off the die while no transform is needed.
 
 ![Routed top level](runs/txp_top_routed.png)
 
-The routed top level of run T06b is shown above with its fill cells (the placed top is in
+The routed top level of run T07 is shown above with its M9 straps (the placed top of T06b is in
 `runs/txp_top_placed.png` and the placed slice in `runs/txp_slice_placed.png`). It has the four slices along the
 north edge, each with its eight transpose-buffer SRAMs in two columns, and the 84 um strip below with the descriptor
 SRAM at the west end and the coalescer's eight SRAMs east of the middle.
@@ -23,16 +23,16 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | clk_core at SS, slice | 1.000 ns, setup slack >= 0 | +4.4 ps, SIGNOFF PASS of the whole slice run | S07, 084f2ef |
-| clk_core at SS, top | 1.000 ns, setup slack >= 0 | sign-off: -78.4 ps in func (87 endpoints, `scan_in` ports to the slices' `scan_in` pins), -59.5 ps in func_off (coalescer); +1.3 ps at global route | T06b, fe3c2f6 |
-| Hold at SS and FF | >= 0 | slice +2.5 ps at FF, sign-off; top -25.7 ps at FF on 58 drain return registers, sign-off | S07, T06b |
+| clk_core at SS, top | 1.000 ns, setup slack >= 0 | sign-off: -23.1 ps in func and func_off (23 endpoints in the coalescer), -5.5 ps in shift; +2.5 ps at global route | T07, 084f2ef |
+| Hold at SS and FF | >= 0 | slice +2.5 ps at FF, sign-off; top -13.0 ps at FF on 56 endpoints (`u_rd_port.beat_data` to `fill_data`), sign-off | S07, T07 |
 | Throughput, 64 x 64 BF16 tile | <= 128 cycles | 128 (row-major, 8 x 4 blocked and swizzled sources) | bench `+test=workload`, 264c669 |
 | Drain read latency | <= 7 cycles | 6 cycles, fixed by design, checked by an RTL assertion | bench, 264c669 |
 | Insertion delay, skew | <= 595 ps, <= 100 ps | flat, not final (1,421 top clock nets without parasitics): insertion up to 538.8 ps at SS, skew 172.8 ps at SS and 112.7 ps at FF; port registers spread 98.8 ps at sign-off against 50 ps | `make clock-flat`, T06b |
 | SLVT share | <= 32% of cells | 10.1% over the block, placed (slice synthesis 14.3% in S05) | `make slvt-check`, S02 and T03 |
 | Slice utilization | 54% | 55.2% placed, 59.5% after the tree and repair | S05 |
-| Channels between slices | <= 12 um | 10.0 um | T06b |
-| Outline | about 2:1 | 410.5 x 227.5 um, 1.80:1, after the strip was raised to 84 um for routing | T06b, f049e9a |
-| Static IR drop, both rails | <= 3% at 1.25 x peak (slice share 0.8% at peak) | slice alone 0.60% on VDD_SW and VSS; top not measured | S07, 084f2ef |
+| Channels between slices | <= 12 um | 10.0 um | T07 |
+| Outline | about 2:1 | 410.5 x 227.5 um, 1.80:1, after the strip was raised to 84 um for routing | T07, f049e9a |
+| Static IR drop, both rails | <= 3% at 1.25 x peak (slice share 0.8% at peak, top 1.6%) | slice alone 0.60% on VDD_SW and VSS; top from the bumps 5.99% on VDD and 8.69% on VDD_SW, VSS not solved (one bump on no VSS wire); estimates, the SRAMs' power is what their views state | S07, T07 |
 | Cells, slice | 24,000 planned | 29,343 logic cells and 4,977 flops at synthesis | S05 |
 | Cells, top | 18,000 planned | 22,548 logic and 12,696 sequential cells at synthesis | T03 |
 | Scan | 20 chains, pwr_off_req low while shifting | slice: 4 chains flush on the final ECO netlist; top: all 20 chains flushed on the placed T05 top, not yet on a final top | S07; T05 |
@@ -42,7 +42,7 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 ## Status
 
 Leonid-TXP is not signed off: the slice is, the top is not. The slice figures above come from commit 084f2ef
-(run S07), the top's from fe3c2f6 (run T06b), and the other rows from the runs and commits that they name;
+(run S07), the top's from the same commit (run T07), and the other rows from the runs and commits that they name;
 `runs/runs.rst` lists every run. The RTL is frozen at 264c669.
 
 The slice ends in three ECO rounds on its routed database (`make slice-eco`): a repair on the extracted parasitics
@@ -54,12 +54,16 @@ typical-only timing view, on DRC over 36 of the die's 150 windows as the command
 metal to the cells' pins (the kit has no LVS deck), and on mutants caught with the slice's own bench: by the top's
 bench alone, which is what binds at a release, 73.3% of 30 are caught against 85%.
 
-The top runs again from its clock tree (run T07), since the clock cells of run T06b shared their names with their
+The top ran again from its clock tree (run T07), since the clock cells of run T06b shared their names with their
 output nets and its final netlist could not be read. T07 repairs with slew, capacitance, setup and hold margins, and
 a project step after the global route (`flow/txp_top/grt_repair.tcl`) routes the clock nets on M4 to M7 and repairs
-once more: T07 went to detailed routing with setup +2.5 ps, hold +13.2 ps and one pin over the slew limit (the H's
-east arm, 377 ps), against +1.3 ps, +2.6 ps and 231 pins for T06b. The sign-off figures of the top above are still
-those of T06b (`runs/top_t06_strip.rst`).
+once more. It routed with 0 violations (3 hours at 8 threads) and was streamed with the slice of S07. The sign-off
+command ran on it in three parts at once, for time, so the run is not whole and records no figures; bench, coverage
+and mutants are left to CI. Lock, size, placement, design, grid, corners, macros, routing, parasitics, power, sdc,
+constrained, exceptions, levels, gatesim, equiv, crossings and LVS pass (DRC had not ended at this landing).
+Slack (setup -23.1 ps, hold -13.0 ps at FF), clocks (port register skew 94.9 ps, clock pin slew 87.4 ps at TT),
+electrical (2 pins), ir (5.99% on VDD and 8.69% on VDD_SW against 1.6%), rtl and structure fail, as listed in
+`signoff/pending` and `runs/top_t07_margins.rst`.
 
 Closed:
 - The specification, interface, integration notes and design review in `doc/`, with the findings of the plan's
@@ -72,7 +76,8 @@ Closed:
 - Scan stitching of both levels by the project's own script; the slice's four chains flush on its final netlist,
   and all 20 chains flushed on the placed top of run T05.
 - The top's designed clock tree (trunk from the southwest corner, H to the four slice clock gates, register groups
-  padded to a slice register's latency), routing with no overflow and no violation, and the GDS (run T06b).
+  padded to a slice register's latency), routing with no overflow and no violation, and the GDS with the signed-off
+  slice (runs T06b and T07). On T07 gatesim, equiv, crossings, power, parasitics, levels and LVS pass.
 - The four-state power-off and reset simulations, the UPF, the SLVT share script, the floorplan check and the ECO
   layout check, each seen to fail on a bad input.
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
@@ -80,18 +85,26 @@ Closed:
   52ed9bb with an empty HOME (42 minutes at 2 threads a job).
 
 Open:
-- Top: the detailed route, final stage and whole sign-off run of T07, then the drop sum, the IR maps, `make handoff`,
-  the top's scan flush on a final netlist, and flat timing and the flat clock measurement on final parasitics. On
-  T06b sign-off found setup -78.4 ps (func) and -59.5 ps (func_off), hold -25.7 ps at FF, port register skew 98.8 ps
-  against 50 ps and 617 slew pins; gatesim, equiv, rtl, structure, crossings, power and ir could not read it.
-- The H's east arm has no repeater and reaches its buffer with a 377 ps edge at global route (T07); the top's
-  register groups spread from 538 to 643 ps at WC after the tree, over the 595 ps cap, and about 100 ps wide.
+- Top timing (run T07): setup -23.1 ps in the coalescer, hold -13.0 ps at FF in the read port, -5.5 ps in shift on
+  `pwr_off_ack`; an ECO round on the routed top, like the slice's, is not yet written. Port register skew 94.9 ps
+  against 50 ps and clock pin slew 87.4 ps at TT on 37 pins. The H's east arm has no repeater (0.346 ns at its
+  buffer, one of the two slew pins).
+- Top drop from the bumps: 5.99% on VDD and 8.69% on VDD_SW against the top's 1.6%, nearly even over the four slice
+  pins (56.8 to 60.8 mV), and one VSS bump lies on no VSS wire, so VSS is not solved and `make ir-sum` fails. The
+  grid and the bump list need rework (`runs/ir_top_vdd.png`, `runs/ir_top_vdd_sw.png`).
+- The top's rtl check: 32 outputs and 947 registers' next states differ from the RTL, with 404 RTL registers and 108
+  netlist registers left without a partner; gatesim and equiv pass on the same netlist. The cause is not yet found.
+  The structure check wants [[allow]] entries, with reasons, for 59 constant outputs and 9 unread inputs.
+- Flat timing on T07 with the slice of S07: func SS setup -136.7 ps from the `scan_in` ports into the slices, whose
+  scan inputs start with HB4xp67 hold cells that the slow edge off the top's wire slows to 461 ps; the top's
+  timing with the slice's Liberty view does not see this. Hold -14.9 ps at FF.
 - The outline is 1.80:1 against about 2:1 (design review S3); a strip of about 70 um has not been tried.
 - `get_lib_cells -quiet` in the top's constraints (design review S5) and `rst_n` through seven cells to a register
   (S6) wait for the next change that synthesizes the top again.
 - The slice's stages before the ECO were built with an earlier `scripts/scan_stitch.tcl`. The stitch of the current
   script gives the same chains on the slice (the final netlist flushes with its chain list), but a rebuild of the
-  slice from this commit was not run, and `make signoff` has not run from a clean checkout.
+  slice from this commit was not run, and `make signoff` has not run from a clean checkout; `make handoff` was not
+  run on T07.
 - Mutants at the slice level pass only with the slice's own bench, which does not count at a release (73.3% by the
   top's bench alone); the survivors are in the arbiter's replay path, which the top never drives.
 - Every item that a whole sign-off run is expected to fail is listed in `signoff/pending`.
