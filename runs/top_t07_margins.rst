@@ -145,3 +145,25 @@ cell is an HB4xp67 hold cell: with the slow edge at its input it takes 461 ps (`
 top's sign-off, which times the slice by its Liberty view, found no miss worse than -23.1 ps, so the view does not
 carry the cell's delay at that edge. Into the slices, setup is -98.6 ps (slice 3) and -43.3 ps (slice 2) at SS, against +57.4 and +95.1 ps for
 slices 0 and 1; at T06b the fill bus had given -238.1 ps into slice 0.
+
+9 Flat Clock
+============
+
+``make clock-flat`` on the same inputs failed on insertion delay and skew in func and shift, and on insertion in
+func_off at SS; func_off at FF passed (403.7 ps, skew 97.1 ps). The following table gives the func rows, in ps.
+
+======  ==========  =======  =======  =======  =======
+Corner  Group       Mean     Min      Max      Skew
+======  ==========  =======  =======  =======  =======
+SS      all         582.1    486.6    670.7    184.1
+SS      txp_top     524.1    486.6    622.9    136.2
+SS      slices      608.4    586.0    670.7    66.4
+                    to 626.7
+FF      all         390.0    306.6    474.3    167.7
+FF      txp_top     331.2    306.6    403.7    97.1
+======  ==========  =======  =======  =======  =======
+
+The slices' registers sit 84 to 103 ps later on average than the top's at SS, although the tree padded the top's
+register groups to a slice register's latency on placement estimates; with extracted wires the trunk, H and slice
+gates are slower than estimated. Every slice register's insertion is near or over the 595 ps cap, so the cap is not
+reached by balancing alone: the path from the clock port to the slice pins must become shorter.

@@ -27,7 +27,7 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 | Hold at SS and FF | >= 0 | slice +2.5 ps at FF, sign-off; top -13.0 ps at FF on 56 endpoints (`u_rd_port.beat_data` to `fill_data`), sign-off | S07, T07 |
 | Throughput, 64 x 64 BF16 tile | <= 128 cycles | 128 (row-major, 8 x 4 blocked and swizzled sources) | bench `+test=workload`, 264c669 |
 | Drain read latency | <= 7 cycles | 6 cycles, fixed by design, checked by an RTL assertion | bench, 264c669 |
-| Insertion delay, skew | <= 595 ps, <= 100 ps | flat, not final (1,421 top clock nets without parasitics): insertion up to 538.8 ps at SS, skew 172.8 ps at SS and 112.7 ps at FF; port registers spread 98.8 ps at sign-off against 50 ps | `make clock-flat`, T06b |
+| Insertion delay, skew | <= 595 ps, <= 100 ps | flat: insertion up to 670.7 ps at SS, skew 184.1 ps at SS and 167.7 ps at FF, the slices' registers 84 to 103 ps later than the top's; port registers spread 94.9 ps at sign-off against 50 ps | `make clock-flat`, T07 |
 | SLVT share | <= 32% of cells | 10.1% over the block, placed (slice synthesis 14.3% in S05) | `make slvt-check`, S02 and T03 |
 | Slice utilization | 54% | 55.2% placed, 59.5% after the tree and repair | S05 |
 | Channels between slices | <= 12 um | 10.0 um | T07 |
@@ -89,6 +89,9 @@ Open:
   `pwr_off_ack`; an ECO round on the routed top, like the slice's, is not yet written. Port register skew 94.9 ps
   against 50 ps and clock pin slew 87.4 ps at TT on 37 pins. The H's east arm has no repeater (0.346 ns at its
   buffer, one of the two slew pins).
+- Flat clock on T07: insertion up to 670.7 ps at SS against 595 ps and skew 184.1 ps against 100 ps; the slices'
+  registers sit 84 to 103 ps later on average than the top's, and each is near or over the cap, so the path from
+  the clock port to the slice pins must become shorter (`runs/top_t07_margins.rst`, section 9).
 - Top drop from the bumps: 5.99% on VDD and 8.69% on VDD_SW against the top's 1.6%, nearly even over the four slice
   pins (56.8 to 60.8 mV), and one VSS bump lies on no VSS wire, so VSS is not solved and `make ir-sum` fails. The
   grid and the bump list need rework (`runs/ir_top_vdd.png`, `runs/ir_top_vdd_sw.png`).
