@@ -96,7 +96,9 @@ Open:
   pins (56.8 to 60.8 mV), and one VSS bump lies on no VSS wire, so VSS is not solved and `make ir-sum` fails. The
   grid and the bump list need rework (`runs/ir_top_vdd.png`, `runs/ir_top_vdd_sw.png`).
 - The top's rtl check: 32 outputs and 947 registers' next states differ from the RTL, with 404 RTL registers and 108
-  netlist registers left without a partner; gatesim and equiv pass on the same netlist. The cause is not yet found.
+  netlist registers left without a partner; the first of the 404 is already absent from the synthesized netlist, so
+  synthesis removed or merged it. gatesim and equiv pass on the same netlist; whether the misses are only of
+  matching is not yet shown.
   The structure check wants [[allow]] entries, with reasons, for 59 constant outputs and 9 unread inputs.
 - Flat timing on T07 with the slice of S07: func SS setup -136.7 ps from the `scan_in` ports into the slices, whose
   scan inputs start with HB4xp67 hold cells that the slow edge off the top's wire slows to 461 ps; the top's
