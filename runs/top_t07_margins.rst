@@ -167,3 +167,10 @@ The slices' registers sit 84 to 103 ps later on average than the top's at SS, al
 register groups to a slice register's latency on placement estimates; with extracted wires the trunk, H and slice
 gates are slower than estimated. Every slice register's insertion is near or over the 595 ps cap, so the cap is not
 reached by balancing alone: the path from the clock port to the slice pins must become shorter.
+
+10 Scan
+=======
+
+``make scan-top`` flushed a pattern through all 20 chains of the final netlist of T07 with the slice netlist of S07
+inside each slice instance: SCAN PASS, chains of 3,134 and 3,135 flops through the slices and 1,245 and 1,246 in the
+top, in 3,316 s.

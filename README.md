@@ -35,7 +35,7 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 | Static IR drop, both rails | <= 3% at 1.25 x peak (slice share 0.8% at peak, top 1.6%) | slice alone 0.60% on VDD_SW and VSS; top from the bumps 5.99% on VDD and 8.69% on VDD_SW, VSS not solved (one bump on no VSS wire); estimates, the SRAMs' power is what their views state | S07, T07 |
 | Cells, slice | 24,000 planned | 29,343 logic cells and 4,977 flops at synthesis | S05 |
 | Cells, top | 18,000 planned | 22,548 logic and 12,696 sequential cells at synthesis | T03 |
-| Scan | 20 chains, pwr_off_req low while shifting | slice: 4 chains flush on the final ECO netlist; top: all 20 chains flushed on the placed T05 top, not yet on a final top | S07; T05 |
+| Scan | 20 chains, pwr_off_req low while shifting | slice: 4 chains flush on the final ECO netlist; top: all 20 chains flush on the final netlist with the slice netlists inside (SCAN PASS, 3,316 s) | S07; T07 |
 | Power-off simulation | known outputs, packets accepted, correct transpose after power-up | POWEROFF PASS | `make fourstate`, 95748be |
 | Mutants | 85% of 30, 70% of 20 in control | top passes; slice 27 of 30 and 16 of 20 with its own bench | CI, d38940c |
 
@@ -74,7 +74,7 @@ Closed:
 - Constraints of every mode at both levels, which pass `signoff run --early` at both levels.
 - The slice from RTL to GDS, three ECO rounds, and SIGNOFF PASS of its whole run (run S07).
 - Scan stitching of both levels by the project's own script; the slice's four chains flush on its final netlist,
-  and all 20 chains flushed on the placed top of run T05.
+  and all 20 chains flush on the final top of run T07 with the slice netlists inside.
 - The top's designed clock tree (trunk from the southwest corner, H to the four slice clock gates, register groups
   padded to a slice register's latency), routing with no overflow and no violation, and the GDS with the signed-off
   slice (runs T06b and T07). On T07 gatesim, equiv, crossings, power, parasitics, levels and LVS pass.
