@@ -172,5 +172,5 @@ reached by balancing alone: the path from the clock port to the slice pins must 
 =======
 
 ``make scan-top`` flushed a pattern through all 20 chains of the final netlist of T07 with the slice netlist of S07
-inside each slice instance: SCAN PASS, chains of 3,134 and 3,135 flops through the slices and 1,245 and 1,246 in the
-top, in 3,316 s.
+inside each slice instance: SCAN PASS, the top's four chains of 3,134 and 3,135 flops and the slices' sixteen of
+1,245 and 1,246, in 3,316 s.
