@@ -107,7 +107,8 @@ structure            59 constant outputs (from ``cpl_data[19]``) and 9 unread in
                      ``m_axi_rid`` and others) that have no [[allow]] entry yet
 ===================  =====================================================================================
 
-Lock, size, placement, design, grid, corners, macros, routing and LVS pass.
+Lock, size, placement, design, grid, corners, macros, routing, sdc, constrained, exceptions, levels, LVS and DRC
+(on 194 of the die's 966 windows, as the command samples them; 4,591 s) pass.
 
 Power at sign-off is 370.8 mW on the sustained workload, with the SRAMs' power only as their views state it, so it
 is an estimate.
