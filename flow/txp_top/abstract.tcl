@@ -66,6 +66,28 @@ if { $stage < 4 } {
   puts -nonewline $channel $text
   close $channel
 }
+
+# Every slice input leads to a cell of the platform's libraries, whose limit
+# on a pin's edge is 320 ps. The timing model's checks at its inputs are
+# scalar, taken with a sharp edge, so without a limit the top's repair and
+# sign-off would accept any edge there (run T07 reached the fill bus pins
+# with edges of 200 to 1,200 ps at SS). The timer takes a library's default
+# limit for outputs only, so each input gets its own.
+set edge_limit 320
+set channel [open $lib_file]
+set text [read $channel]
+close $channel
+if { [regsub {(\n\s*time_unit\s*:\s*"1ps";)} $text "\\1\n  default_max_transition         : $edge_limit;" text] != 1 } {
+  error "abstract.tcl: no time unit of 1ps in $lib_file"
+}
+set inputs [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $edge_limit;" text]
+if { $inputs == 0 } {
+  error "abstract.tcl: no input pins in $lib_file"
+}
+set channel [open $lib_file w]
+puts -nonewline $channel $text
+close $channel
+
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $out_dir/txp_slice.lef
 }
