@@ -72,3 +72,26 @@ ir-maps:
 	else \
 	  echo "ir-maps: no voltages in $(IR_TOP_DIR), so the top's maps are not drawn"; \
 	fi
+
+# ============================================================================
+# Bump feed points
+# ============================================================================
+
+# The top's sources lines must be exactly what scripts/bump_sources.py prints
+# for the mesh of flow/txp_top/pdn_eco.tcl. A missing file or missing lines
+# fail too, since awk or diff then stops the recipe.
+BUMP_SOURCES_TOML      ?= $(PROJECT)/signoff/txp_top.toml
+BUMP_SOURCES_DIR       ?= $(BUILD)/bump_sources
+
+.PHONY: bump-sources-check
+
+bump-sources-check:
+	mkdir -p $(BUMP_SOURCES_DIR)
+	$(IR_PYTHON) $(PROJECT)/scripts/bump_sources.py >$(BUMP_SOURCES_DIR)/generated.toml
+	awk '/^sources\./ {on = 1} on {print} /^\]/ {on = 0}' $(BUMP_SOURCES_TOML) >$(BUMP_SOURCES_DIR)/configured.toml
+	@if ! diff $(BUMP_SOURCES_DIR)/generated.toml $(BUMP_SOURCES_DIR)/configured.toml >$(BUMP_SOURCES_DIR)/diff.txt; then \
+	  head -n 8 $(BUMP_SOURCES_DIR)/diff.txt | cut -c1-160; \
+	  echo "bump-sources-check: FAIL $(BUMP_SOURCES_TOML) differs from scripts/bump_sources.py"; \
+	  exit 1; \
+	fi
+	@echo "bump-sources-check: PASS $(BUMP_SOURCES_TOML)"
