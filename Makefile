@@ -298,7 +298,9 @@ signoff:
 signoff-slice: slice-eco
 	$(SIGNOFF) run signoff/txp_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/txp_slice
 
-signoff-top: slice-abstract top-final
+signoff-top: slice-abstract top-eco
 	$(SIGNOFF) run signoff/txp_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/txp_top
 
-signoff-scripts: slvt-check scan-slice scan-top fourstate flat-timing clock-flat ir-sum
+# The scripts read the final databases, so the ECO rounds come first.
+signoff-scripts: slice-eco top-eco
+	$(MAKE) --no-print-directory -k slvt-check scan-slice scan-top fourstate flat-timing clock-flat ir-sum

@@ -374,6 +374,8 @@ fill bus taps.
 
 The clock enters at the southwest corner. A trunk on M6 and M7 runs along the strip to its middle, where it splits
 symmetrically into an H to the four slices' clock gates, so every slice pin sees the same wire and buffer depth.
+Each arm of the H carries one repeater halfway along it, since the row under the slices is crowded and an arm
+without one was routed round it with a slow edge.
 The top's register groups are tapped from the same tree and padded to the latency of a slice register. The
 budget at SS is 250 ps to a slice pin and 250 ps inside a slice, against the cap of 595 ps and a skew limit of
 100 ps over every register of both levels.
@@ -391,8 +393,12 @@ port and its pin, and the top the remaining 525 ps, in both directions. The slic
 
 Slices route signals on M1 to M6, and their grid is M1 and M2 rails, M5 and M6 straps and M7 straps that are the
 slice's supply pins. The top routes signals on M1 to M7. M8 and M9 carry only power, fed from bumps at a 50 um
-pitch for each rail, VDD_SW and VSS over the slice row and VDD and VSS over the strip. Every SRAM's M4 supply pins
-are crossed by M5 straps.
+pitch for each rail, VDD_SW and VSS over the slice row and VDD and VSS over the strip. M8 is a mesh of 2 um straps
+at a 3 um pitch, alternating ground with VDD over the strip and VDD_SW over the slice row, and each bump column of
+M9 is a group of seven such straps of the bump's own net. Every SRAM's M4 supply pins are crossed by M5 straps.
+
+The slice's timing views take its input checks with a sharp edge, so every slice input pin carries the edge limit
+of the cells behind it (320 ps), which the top's repair and sign-off then hold.
 
 The drop limit is 3% at 1.25 times peak power. Static drop is proportional to current, so it is 2.4% at the peak
 power of the sustained workload. It is shared as 1.6% in the top and 0.8% in the slice. SRAM power is 1.8 mW for

@@ -169,6 +169,40 @@ $(TOP_WORK)/final.done: $(TOP_WORK)/route.done $(TOP_WORK)/final.digest $(SLICE_
 	$(TOP) do-gds
 	touch $@
 
+# The last misses are repaired on the routed top in two ECO rounds, each in a
+# flow variant of its own: eco_clock.tcl mends the clock tree (repeaters in
+# the H's arms, leaf clones for far register clock pins, port register moves),
+# and eco.tcl repairs slew, setup and hold on the first round's extraction,
+# which the slice views' edge limits enter. Each routes only its changed nets.
+TOP_ECO_CLOCK           = $(TOP) FLOW_VARIANT=eco_clock
+TOP_ECO_CLOCK_RESULTS  := $(TOP_WORK)/results/asap7/txp_top/eco_clock
+TOP_ECO                 = $(TOP) FLOW_VARIANT=eco
+TOP_ECO_RESULTS        := $(TOP_WORK)/results/asap7/txp_top/eco
+eco_folders             = $(foreach kind,results logs reports,$(TOP_WORK)/$(kind)/asap7/txp_top/$(1))
+
+.PHONY: top-eco
+top-eco: $(TOP_WORK)/eco.done
+
+$(TOP_WORK)/eco_clock.done: $(TOP_WORK)/final.done $(addprefix $(PROJECT)/flow/txp_top/,eco_clock.tcl eco_route.tcl) $(ABSTRACT_WORK)/abstract.done
+	rm -rf $(call eco_folders,eco_clock)
+	mkdir -p $(call eco_folders,eco_clock)
+	for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_ECO_CLOCK_RESULTS)/; done
+	for suffix in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO_CLOCK_RESULTS)/6_eco_clock_in.$$suffix; done
+	$(TOP_ECO_CLOCK) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock
+	$(TOP_ECO_CLOCK) do-6_report
+	touch $@
+
+$(TOP_WORK)/eco.done: $(TOP_WORK)/eco_clock.done $(addprefix $(PROJECT)/flow/txp_top/,eco.tcl eco_route.tcl pdn_eco.tcl) $(ABSTRACT_WORK)/abstract.done
+	rm -rf $(call eco_folders,eco)
+	mkdir -p $(call eco_folders,eco)
+	for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/; done
+	for suffix in odb spef; do cp $(TOP_ECO_CLOCK_RESULTS)/6_final.$$suffix $(TOP_ECO_RESULTS)/6_eco_in.$$suffix; done
+	cp $(TOP_ECO_CLOCK_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
+	$(TOP_ECO) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ECO) do-6_report
+	$(TOP_ECO) do-gds
+	touch $@
+
 # ============================================================================
 # Report and picture
 # ============================================================================
