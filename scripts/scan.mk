@@ -18,7 +18,7 @@ SCAN_TOP_STAGES        := $(BUILD)/txp_top/results/asap7/txp_top/base
 latest = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb)) $(2))
 
 SCAN_SLICE_DB           = $(call latest,$(SCAN_SLICE_WORK)/results/asap7/txp_slice/eco,$(call latest,$(SCAN_SLICE_STAGES),$(SCAN_SLICE_WORK)/scanned.odb))
-SCAN_TOP_DB             = $(call latest,$(BUILD)/txp_top/results/asap7/txp_top/eco,$(call latest,$(SCAN_TOP_STAGES),$(wildcard $(BUILD)/txp_top/scanned.odb) $(BUILD)/txp_top/placed.odb))
+SCAN_TOP_DB             = $(call latest,$(SCAN_TOP_STAGES),$(wildcard $(BUILD)/txp_top/scanned.odb) $(BUILD)/txp_top/placed.odb)
 SCAN_SLICE_CHAINS      ?= $(SCAN_SLICE_WORK)/scan_chains.txt
 SCAN_TOP_CHAINS        ?= $(BUILD)/txp_top/scan_chains.txt
 SCAN_TOP_TIMEOUT       ?= 7200

@@ -233,55 +233,65 @@ foreach side {east west} {
 # SS). The far registers of each such leaf, clustered within 20 um, get a
 # clone of the leaf buffer beside them on the leaf buffer's own input net,
 # so they stay at the leaf's depth of the tree.
-set cluster_span [expr { 20 * $dbu }]
-set far [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if { $slew eq "" || $slew <= $::clock_slew_threshold } {
-    continue
+#
+# Clones and port register moves reconnect the clock pins of placed
+# registers. The detailed router then builds those registers' access patterns
+# again, and with the neighbours' wires in place it found none for an SE pin
+# (DRT-1231, three times, each time on another flop once the scan enable net
+# was routed again). Both edits therefore wait behind TOP_ECO_SINKS, which
+# the flow leaves at 0, until the router is given those pins' surroundings.
+set ::sink_edits [expr { [info exists ::env(TOP_ECO_SINKS)] && $::env(TOP_ECO_SINKS) }]
+if { $::sink_edits } {
+  set cluster_span [expr { 20 * $dbu }]
+  set far [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $::clock_slew_threshold } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] ||
+         [regexp {^clock_(h|trunk|tap)} [[$driver getInst] getName]] } {
+      utl::warn FLW 747 "ECO: [get_full_name $pin] at [format %.1f $slew] ps has no leaf buffer."
+      continue
+    }
+    dict lappend far [[$driver getInst] getName] $iterm
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  if { ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
-    continue
-  }
-  set driver [[$iterm getNet] getFirstOutput]
-  if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] ||
-       [regexp {^clock_(h|trunk|tap)} [[$driver getInst] getName]] } {
-    utl::warn FLW 747 "ECO: [get_full_name $pin] at [format %.1f $slew] ps has no leaf buffer."
-    continue
-  }
-  dict lappend far [[$driver getInst] getName] $iterm
-}
-set clones 0
-dict for {leaf_name iterms} $far {
-  set leaf [$block findInst $leaf_name]
-  set clusters {}
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    set placed 0
-    for { set index 0 } { $index < [llength $clusters] } { incr index } {
-      lassign [lindex $clusters $index 0] first_x first_y
-      if { abs($x - $first_x) <= $cluster_span && abs($y - $first_y) <= $cluster_span } {
-        lset clusters $index [concat [lindex $clusters $index] [list [list $x $y $iterm]]]
-        set placed 1
-        break
+  set clones 0
+  dict for {leaf_name iterms} $far {
+    set leaf [$block findInst $leaf_name]
+    set clusters {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set placed 0
+      for { set index 0 } { $index < [llength $clusters] } { incr index } {
+        lassign [lindex $clusters $index 0] first_x first_y
+        if { abs($x - $first_x) <= $cluster_span && abs($y - $first_y) <= $cluster_span } {
+          lset clusters $index [concat [lindex $clusters $index] [list [list $x $y $iterm]]]
+          set placed 1
+          break
+        }
+      }
+      if { !$placed } {
+        lappend clusters [list [list $x $y $iterm]]
       }
     }
-    if { !$placed } {
-      lappend clusters [list [list $x $y $iterm]]
+    foreach cluster $clusters {
+      set xs [lmap point $cluster { lindex $point 0 }]
+      set ys [lmap point $cluster { lindex $point 1 }]
+      set clone [new_buffer [$leaf getMaster] clock_clone[incr clones] [[$leaf findITerm A] getNet] \
+                   [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+      foreach point $cluster {
+        reconnect [lindex $point 2] [[$clone findITerm Y] getNet]
+      }
     }
   }
-  foreach cluster $clusters {
-    set xs [lmap point $cluster { lindex $point 0 }]
-    set ys [lmap point $cluster { lindex $point 1 }]
-    set clone [new_buffer [$leaf getMaster] clock_clone[incr clones] [[$leaf findITerm A] getNet] \
-                 [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
-    foreach point $cluster {
-      reconnect [lindex $point 2] [[$clone findITerm Y] getNet]
-    }
-  }
+  utl::info FLW 748 "ECO: $clones leaf clones for [tcl::mathop::+ 0 {*}[lmap list [dict values $far] { llength $list }]] far register clock pins."
 }
-utl::info FLW 748 "ECO: $clones leaf clones for [tcl::mathop::+ 0 {*}[lmap list [dict values $far] { llength $list }]] far register clock pins."
 
 # ----------------------------------------------------------------------------
 # Legalization of the clock cells
@@ -332,82 +342,84 @@ clock_pin_slews "H repeaters and leaf clones"
 # A port register clocked more than the window from the mean moves to the
 # sink net of the same clock gate whose registers' mean arrival lies nearest
 # the mean, among those whose driver is within 30 um of it.
-set reach [expr { 30 * $dbu }]
-proc gate_of { net } {
-  while { 1 } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      return ""
+if { $::sink_edits } {
+  set reach [expr { 30 * $dbu }]
+  proc gate_of { net } {
+    while { 1 } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        return ""
+      }
+      set inst [$driver getInst]
+      if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+        return [$inst getName]
+      }
+      set net [[$inst findITerm A] getNet]
     }
-    set inst [$driver getInst]
-    if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
   }
-}
-proc sink_nets {} {
-  set nets [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
+  proc sink_nets {} {
+    set nets [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+        continue
+      }
+      dict lappend nets [$net getName] [arrival $pin]
+    }
+    set result [dict create]
+    dict for {name times} $nets {
+      set net [[ord::get_db_block] findNet $name]
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      dict lappend result [gate_of $net] [list $net $x $y [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]]
+    }
+    return $result
+  }
+  lassign [port_skew "before the port register moves"] pins mean
+  set candidates [sink_nets]
+  set moved_registers 0
+
+  # A sink net takes at most four moved registers, since the first attempt put
+  # 64 on one BUFx8 leaf and broke the clock slew limit on 72 pins.
+  set most_added 4
+  set added [dict create]
+  foreach pin $pins {
+    set time [arrival $pin]
+    if { abs($time - $mean) <= $::port_window } {
+      continue
+    }
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+    set gate [gate_of $net]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    if { ![dict exists $candidates $gate] } {
+      utl::warn FLW 754 "ECO: [get_full_name $pin] has no sink nets under its gate."
       continue
     }
-    dict lappend nets [$net getName] [arrival $pin]
-  }
-  set result [dict create]
-  dict for {name times} $nets {
-    set net [[ord::get_db_block] findNet $name]
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    dict lappend result [gate_of $net] [list $net $x $y [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]]
-  }
-  return $result
-}
-lassign [port_skew "before the port register moves"] pins mean
-set candidates [sink_nets]
-set moved_registers 0
-
-# A sink net takes at most four moved registers, since the first attempt put
-# 64 on one BUFx8 leaf and broke the clock slew limit on 72 pins.
-set most_added 4
-set added [dict create]
-foreach pin $pins {
-  set time [arrival $pin]
-  if { abs($time - $mean) <= $::port_window } {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  set gate [gate_of $net]
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  if { ![dict exists $candidates $gate] } {
-    utl::warn FLW 754 "ECO: [get_full_name $pin] has no sink nets under its gate."
-    continue
-  }
-  foreach candidate [dict get $candidates $gate] {
-    lassign $candidate candidate_net candidate_x candidate_y candidate_time
-    if { $candidate_net eq $net || abs($candidate_x - $x) + abs($candidate_y - $y) > $reach ||
-         ([dict exists $added [$candidate_net getName]] && [dict get $added [$candidate_net getName]] >= $most_added) } {
-      continue
+    foreach candidate [dict get $candidates $gate] {
+      lassign $candidate candidate_net candidate_x candidate_y candidate_time
+      if { $candidate_net eq $net || abs($candidate_x - $x) + abs($candidate_y - $y) > $reach ||
+           ([dict exists $added [$candidate_net getName]] && [dict get $added [$candidate_net getName]] >= $most_added) } {
+        continue
+      }
+      if { $best eq "" || abs($candidate_time - $mean) < abs([lindex $best 1] - $mean) } {
+        set best [list $candidate_net $candidate_time]
+      }
     }
-    if { $best eq "" || abs($candidate_time - $mean) < abs([lindex $best 1] - $mean) } {
-      set best [list $candidate_net $candidate_time]
+    if { $best ne "" && abs([lindex $best 1] - $mean) < abs($time - $mean) - 10.0 } {
+      dict incr added [[lindex $best 0] getName]
+      reconnect $iterm [lindex $best 0]
+      incr moved_registers
+      utl::info FLW 749 [format "ECO: %s at %.1f ps moved to %s at %.1f ps." [get_full_name $pin] $time \
+        [[lindex $best 0] getName] [lindex $best 1]]
+    } else {
+      utl::warn FLW 750 [format "ECO: %s at %.1f ps has no nearer sink net within reach." [get_full_name $pin] $time]
     }
   }
-  if { $best ne "" && abs([lindex $best 1] - $mean) < abs($time - $mean) - 10.0 } {
-    dict incr added [[lindex $best 0] getName]
-    reconnect $iterm [lindex $best 0]
-    incr moved_registers
-    utl::info FLW 749 [format "ECO: %s at %.1f ps moved to %s at %.1f ps." [get_full_name $pin] $time \
-      [[lindex $best 0] getName] [lindex $best 1]]
-  } else {
-    utl::warn FLW 750 [format "ECO: %s at %.1f ps has no nearer sink net within reach." [get_full_name $pin] $time]
-  }
+  utl::info FLW 751 "ECO: $moved_registers port registers moved."
 }
-utl::info FLW 751 "ECO: $moved_registers port registers moved."
 legalize
 global_route -end_incremental
 global_route -start_incremental

@@ -6,8 +6,8 @@
 # by hand, and every net of a cell that abuts a changed one in its row loses
 # its wires and is routed again; the rest stays. A cell placed beside an old
 # one can leave that one's pins without an access point for the old wires
-# (DRT-1231, seen on a flop's SE pin in the first round): such a net is
-# routed again too, and the router is run once more.
+# (DRT-1231, seen on a flop's SE pin in the first round): that cell's small
+# nets are routed again too, and the router is run once more.
 proc eco_touched_nets { before rewired } {
   set block [ord::get_db_block]
   set gap [expr { [$block getDbUnitsPerMicron] * 3 / 10 }]
@@ -95,7 +95,7 @@ proc eco_pin_without_access {} {
 proc eco_route { drc_report before rewired } {
   set block [ord::get_db_block]
   eco_destroy_wires [dict values [eco_touched_nets $before $rewired]]
-  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
+  for { set attempt 1 } { $attempt <= 2 } { incr attempt } {
     if { ![catch { detailed_route -output_drc $drc_report -droute_end_iter 64 \
                      -drc_report_iter_step 5 -verbose 1 } message] } {
       return
@@ -113,15 +113,17 @@ proc eco_route { drc_report before rewired } {
     if { $inst eq "NULL" } {
       error "eco_route.tcl: no instance for the pin $pin"
     }
+    # A net of many pins, such as the scan enable, stays: routed again, it
+    # took other SE pins' access points.
     set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
+      if { $net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] <= 16 } {
         lappend nets $net
       }
     }
     utl::warn FLW 761 "ECO: $pin has no access point; the nets of [$inst getName] are routed again."
     eco_destroy_wires $nets
   }
-  error "eco_route.tcl: detailed routing stopped on pins without access points four times"
+  error "eco_route.tcl: detailed routing stopped on pins without access points twice"
 }
