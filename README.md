@@ -23,7 +23,7 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | clk_core at SS, slice | 1.000 ns, setup slack >= 0 | +4.4 ps, SIGNOFF PASS of the whole slice run | S07, 084f2ef |
-| clk_core at SS, top | 1.000 ns, setup slack >= 0 | sign-off: -23.1 ps in func and func_off (23 endpoints in the coalescer), -5.5 ps in shift; +2.5 ps at global route | T07, 084f2ef |
+| clk_core at SS, top | 1.000 ns, setup slack >= 0 | sign-off: -23.1 ps in func and func_off (23 endpoints in the coalescer), -5.5 ps in shift; +2.5 ps at global route; the first ECO round, not routed, -50.1 ps once the H arms have repeaters | T07, 084f2ef; T08 |
 | Hold at SS and FF | >= 0 | slice +2.5 ps at FF, sign-off; top -13.0 ps at FF on 56 endpoints (`u_rd_port.beat_data` to `fill_data`), sign-off | S07, T07 |
 | Throughput, 64 x 64 BF16 tile | <= 128 cycles | 128 (row-major, 8 x 4 blocked and swizzled sources) | bench `+test=workload`, 264c669 |
 | Drain read latency | <= 7 cycles | 6 cycles, fixed by design, checked by an RTL assertion | bench, 264c669 |
@@ -32,7 +32,7 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 | Slice utilization | 54% | 55.2% placed, 59.5% after the tree and repair | S05 |
 | Channels between slices | <= 12 um | 10.0 um | T07 |
 | Outline | about 2:1 | 410.5 x 227.5 um, 1.80:1, after the strip was raised to 84 um for routing | T07, f049e9a |
-| Static IR drop, both rails | <= 3% at 1.25 x peak (slice share 0.8% at peak, top 1.6%) | slice alone 0.60% on VDD_SW and VSS; top from the bumps 5.99% on VDD and 8.69% on VDD_SW, VSS not solved (one bump on no VSS wire); estimates, the SRAMs' power is what their views state | S07, T07 |
+| Static IR drop, both rails | <= 3% at 1.25 x peak (slice share 0.8% at peak, top 1.6%) | slice alone 0.60% on VDD_SW and VSS; top from one point a bump 5.99% on VDD and 8.69% on VDD_SW, VSS not solved; a copy of T07 with the ECO's M8/M9 mesh and the committed bump points 2.75% on VDD, 1.25% on VDD_SW and 2.70% on VSS; estimates, the SRAMs' power is what their views state | S07, T07, T08 (trial) |
 | Cells, slice | 24,000 planned | 29,343 logic cells and 4,977 flops at synthesis | S05 |
 | Cells, top | 18,000 planned | 22,548 logic and 12,696 sequential cells at synthesis | T03 |
 | Scan | 20 chains, pwr_off_req low while shifting | slice: 4 chains flush on the final ECO netlist; top: all 20 chains flush on the final netlist with the slice netlists inside (SCAN PASS, 3,316 s) | S07; T07 |
@@ -42,8 +42,9 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 ## Status
 
 Leonid-TXP is not signed off: the slice is, the top is not. The slice figures above come from commit 084f2ef
-(run S07), the top's from the same commit (run T07), and the other rows from the runs and commits that they name;
-`runs/runs.rst` lists every run. The RTL is frozen at 264c669.
+(run S07), the top's sign-off figures from the same commit (run T07), the ECO figures of run T08 from commit
+394ee3e, and the other rows from the runs and commits that they
+name; `runs/runs.rst` lists every run. The RTL is frozen at 264c669.
 
 The slice ends in three ECO rounds on its routed database (`make slice-eco`): a repair on the extracted parasitics
 with a full detailed route, threshold swaps that keep every cell's layout, and (run S07) the sizing of each driver
@@ -54,17 +55,22 @@ typical-only timing view, on DRC over 36 of the die's 150 windows as the command
 metal to the cells' pins (the kit has no LVS deck), and on mutants caught with the slice's own bench: by the top's
 bench alone, which is what binds at a release, 73.3% of 30 are caught against 85%.
 
-The top ran again from its clock tree (run T07), since the clock cells of run T06b shared their names with their
-output nets and its final netlist could not be read. T07 repairs with slew, capacitance, setup and hold margins, and
-a project step after the global route (`flow/txp_top/grt_repair.tcl`) routes the clock nets on M4 to M7 and repairs
-once more. It routed with 0 violations (3 hours at 8 threads) and was streamed with the slice of S07. The sign-off
-command ran on it in three parts at once, for time, so the run is not whole and records no figures; bench, coverage
-and mutants are left to CI. Lock, size, placement, design, grid, corners, macros, routing, parasitics, power, sdc,
-constrained, exceptions, levels, gatesim, equiv, crossings, LVS and DRC (194 of 966 windows, as the command
-samples them) pass.
-Slack (setup -23.1 ps, hold -13.0 ps at FF), clocks (port register skew 94.9 ps, clock pin slew 87.4 ps at TT),
-electrical (2 pins), ir (5.99% on VDD and 8.69% on VDD_SW against 1.6%), rtl and structure fail, as listed in
-`signoff/pending` and `runs/top_t07_margins.rst`.
+The top's last routed database is run T07 (0 routing violations, streamed with the slice of S07). The sign-off
+command ran on it in parts, so the run is not whole and records no figures. Lock, size, placement, design, grid,
+corners, macros, routing, parasitics, power, sdc, constrained, exceptions, levels, gatesim, equiv, crossings, LVS
+and DRC (194 of 966 windows, as the command samples them) pass, and since this landing structure and rtl pass too
+(`signoff run --only electrical,structure,rtl` on T07 with the committed configuration). Slack, clocks,
+electrical and ir fail, as listed in `signoff/pending`.
+
+Reading T07 with the sign-off parasitics found four causes behind the top's misses (`runs/top_t08_eco.rst`): the
+router took both H arms round the crowded row under the slices, so the slices were clocked 84 to 103 ps late;
+the slice's timing views had no edge limit at their inputs, which hid 1,320 fill bus pins with edges of 200 to
+1,200 ps; far register clock pins; and late port registers on long leaf wires. The views now limit every slice
+input to 320 ps, and two ECO rounds on the routed top are written (`make top-eco`, run T08). The first adds a
+repeater halfway along each H arm; its leaf clones and port register moves are held back. The second repairs slew,
+setup and hold on the first round's extraction and redraws M8 and M9 as a 3 um mesh. Neither has a routed result:
+the detailed router stops on DRT-1231 at an SE pin that no edit touched, so the top's sign-off, flat timing, scan
+and hand-off still read T07.
 
 Closed:
 - The specification, interface, integration notes and design review in `doc/`, with the findings of the plan's
@@ -78,7 +84,15 @@ Closed:
   and all 20 chains flush on the final top of run T07 with the slice netlists inside.
 - The top's designed clock tree (trunk from the southwest corner, H to the four slice clock gates, register groups
   padded to a slice register's latency), routing with no overflow and no violation, and the GDS with the signed-off
-  slice (runs T06b and T07). On T07 gatesim, equiv, crossings, power, parasitics, levels, LVS and DRC pass.
+  slice (runs T06b and T07). On T07 gatesim, equiv, crossings, power, parasitics, levels, structure, rtl, LVS and
+  DRC pass.
+- The top's structure check: the 59 constant outputs and 9 unread inputs are listed under [[allow]] with the RTL's
+  reason for each. The rtl check: Yosys recodes both address generators' phase machines to one-hot and merges their
+  shared state bits, listed under [[retimed]]. The check then passes on T07, with 47 of its 42,979 compare points
+  (in the generators) resting on 20,000 random cycles rather than a proof.
+- The top's bump list: every bump is fed at the points of its own net's straps under a 16 um pad (no pad size is
+  specified), generated by `scripts/bump_sources.py` and checked by `make bump-sources-check` (seen to fail on a
+  changed coordinate). The VSS bumps of T07's top row had stood past their straps' ends.
 - The four-state power-off and reset simulations, the UPF, the SLVT share script, the floorplan check and the ECO
   layout check, each seen to fail on a bad input.
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
@@ -86,27 +100,35 @@ Closed:
   52ed9bb with an empty HOME (42 minutes at 2 threads a job).
 
 Open:
+- The top's ECO rounds do not route: DRT-1231 on `u_agen_dst.last[0][1]$_DFFE_PP_/SE`, a pin that no edit
+  touched, in every attempt; routing its scan enable net again passes it, but then another SE pin of that net
+  loses its access point (`runs/top_t08_eco.rst`, section 4). Until then the top's figures are T07's.
 - Top timing (run T07): setup -23.1 ps in the coalescer, hold -13.0 ps at FF in the read port, -5.5 ps in shift on
-  `pwr_off_ack`; an ECO round on the routed top, like the slice's, is not yet written. Port register skew 94.9 ps
-  against 50 ps and clock pin slew 87.4 ps at TT on 37 pins. The H's east arm has no repeater (0.346 ns at its
-  buffer, one of the two slew pins).
+  `pwr_off_ack`; port register skew 94.9 ps against 50 ps, clock pin slew 87.4 ps at TT on 37 pins, and the H's
+  east arm at 0.346 ns. With the H repeaters, before any repair, setup reads -50.1 ps, since the slices are then
+  clocked earlier; the second round is to repair that.
+- Electrical on T07 with the new slice views: 1,320 pins over the 320 ps edge limit at SS, up to 1.196 ns at
+  `u_slice3/fill_data[478]`, nearly all on the fill bus.
+  The limit is the cells' own; the slice's sign-off assumed a BUFx4 drive, so about 90 ps of the first cell's delay
+  behind a 320 ps edge (an HB4xp67 at SS) is still outside the view, and flat timing decides.
 - Flat clock on T07: insertion up to 670.7 ps at SS against 595 ps and skew 184.1 ps against 100 ps; the slices'
-  registers sit 84 to 103 ps later on average than the top's, and each is near or over the cap, so the path from
-  the clock port to the slice pins must become shorter (`runs/top_t07_margins.rst`, section 9).
-- Top drop from the bumps: 5.99% on VDD and 8.69% on VDD_SW against the top's 1.6%, nearly even over the four slice
-  pins (56.8 to 60.8 mV), and one VSS bump lies on no VSS wire, so VSS is not solved and `make ir-sum` fails. The
-  grid and the bump list need rework (`runs/ir_top_vdd.png`, `runs/ir_top_vdd_sw.png`).
-- The top's rtl check: 32 outputs and 947 registers' next states differ from the RTL, with 404 RTL registers and 108
-  netlist registers left without a partner; the first of the 404 is already absent from the synthesized netlist, so
-  synthesis removed or merged it. gatesim and equiv pass on the same netlist; whether the misses are only of
-  matching is not yet shown.
-  The structure check wants [[allow]] entries, with reasons, for 59 constant outputs and 9 unread inputs.
-- Flat timing on T07 with the slice of S07: func SS setup -136.7 ps from the `scan_in` ports into the slices, whose
-  scan inputs start with HB4xp67 hold cells that the slow edge off the top's wire slows to 461 ps; the top's
-  timing with the slice's Liberty view does not see this. Hold -14.9 ps at FF.
+  registers sit 84 to 103 ps later on average than the top's. The H repeaters are the cure, not yet routed.
+- Top drop from the bumps: on T07's grid 5.99% on VDD and 8.69% on VDD_SW from one point a bump. The committed
+  bump points are those of the ECO's M8/M9 mesh, which no routed top has, so on T07 they stand off the straps and
+  ir cannot solve. On a copy of T07 with the mesh, VDD_SW passes at 1.25% and VDD and VSS read 2.75% and 2.70%,
+  limited in the coalescer's SRAM banks below M7, whose cure is M5 and M6 straps over the banks in the floorplan's
+  grid. The mesh has not been through DRC; it sits at the deck's maximum width and minimum spacing.
+- Flat timing on T07 with the slice of S07: func SS setup -136.7 ps from the `scan_in` ports into the slices,
+  through HB4xp67 cells slowed by the slow edge at the slice pins; hold -14.9 ps at FF.
 - The outline is 1.80:1 against about 2:1 (design review S3); a strip of about 70 um has not been tried.
 - `get_lib_cells -quiet` in the top's constraints (design review S5) and `rst_n` through seven cells to a register
-  (S6) wait for the next change that synthesizes the top again.
+  (S6) wait for the next change that synthesizes the top again. The top's synthesis would then also take `-nofsm`,
+  so that the rtl check needs no [[retimed]] entry.
+- A review of the ECO rounds found, besides what is fixed: `make slvt-check` reads the placed top, before the tree
+  and the ECO's threshold swaps; the port register moves leave 41 registers beyond 40 ps (the 34
+  `u_wr_port.address_out` registers have no sink net within 30 um); nothing in the rounds re-pads the top's
+  register groups after the H change; and `bump-sources-check` compares the toml with the generator, not with the
+  drawn mesh.
 - The slice's stages before the ECO were built with an earlier `scripts/scan_stitch.tcl`. The stitch of the current
   script gives the same chains on the slice (the final netlist flushes with its chain list), but a rebuild of the
   slice from this commit was not run, and `make signoff` has not run from a clean checkout; `make handoff` was not
@@ -114,7 +136,6 @@ Open:
 - Mutants at the slice level pass only with the slice's own bench, which does not count at a release (73.3% by the
   top's bench alone); the survivors are in the arbiter's replay path, which the top never drives.
 - Every item that a whole sign-off run is expected to fail is listed in `signoff/pending`.
-
 
 ## Repository
 
