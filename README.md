@@ -97,7 +97,7 @@ Closed:
   layout check, each seen to fail on a bad input.
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
   placement, the early runs, the floorplan check and the four-state simulations. It passed on a clean clone of
-  52ed9bb with an empty HOME (42 minutes at 2 threads a job).
+  22479ac with an empty HOME (31 minutes at 2 threads a job).
 
 Open:
 - The top's ECO rounds do not route: DRT-1231 on `u_agen_dst.last[0][1]$_DFFE_PP_/SE`, a pin that no edit
