@@ -83,6 +83,14 @@ after it, 6,476 nets to route again).
   on another flop's SE pin of the same net (``u_coalescer.tag_rows[61][2]``), after 2,097 violations in the first.
   The leaf clones and port register moves are therefore held behind ``TOP_ECO_SINKS`` (0), and ``make top-eco``
   does not yet finish.
+- Cause of the stop, found afterwards in sessions of their own on a copy of T07: the scan enable net
+  ``net10601`` carries a 3 nm M2 stub without extensions at x = 139.650 um, on a boundary between two of the
+  router's work areas, beside the SE pin whose access points all lie in the other area. The stop comes with no edit
+  at all. With that net's wire destroyed in a fresh session, the 0th iteration passed its 10% mark and reached 80%
+  (809 violations, 30 minutes at 4 threads) without DRT-1231 before it was stopped. A scan of all nets finds the
+  stub on ``net10601`` alone. ``flow/txp_top/eco_route.tcl`` now destroys the wires of every net with such a stub
+  before routing, and no longer retries in the same session, since a second ``detailed_route`` there reuses the
+  router's design. The rounds have not run with it.
 - With several corners and the port delays against the mean arrival, the constraints must follow the parasitics:
   both scripts read the SPEF, source the constraints and read it again. As routed, setup TNS then reads -153.4 ps
   (-139.2 ps with the constraints read first).

@@ -235,11 +235,10 @@ foreach side {east west} {
 # so they stay at the leaf's depth of the tree.
 #
 # Clones and port register moves reconnect the clock pins of placed
-# registers. The detailed router then builds those registers' access patterns
-# again, and with the neighbours' wires in place it found none for an SE pin
-# (DRT-1231, three times, each time on another flop once the scan enable net
-# was routed again). Both edits therefore wait behind TOP_ECO_SINKS, which
-# the flow leaves at 0, until the router is given those pins' surroundings.
+# registers. Every routing attempt of this round stopped with DRT-1231, which
+# was traced to a wire stub in T07 itself (eco_route.tcl), not to the edits.
+# The two edits stay behind TOP_ECO_SINKS, which the flow leaves at 0, until
+# a round with the repeaters alone has routed.
 set ::sink_edits [expr { [info exists ::env(TOP_ECO_SINKS)] && $::env(TOP_ECO_SINKS) }]
 if { $::sink_edits } {
   set cluster_span [expr { 20 * $dbu }]

@@ -4,10 +4,7 @@
 
 # Every net on a new, resized or moved cell, every net whose pins were moved
 # by hand, and every net of a cell that abuts a changed one in its row loses
-# its wires and is routed again; the rest stays. A cell placed beside an old
-# one can leave that one's pins without an access point for the old wires
-# (DRT-1231, seen on a flop's SE pin in the first round): that cell's small
-# nets are routed again too, and the router is run once more.
+# its wires and is routed again; the rest stays.
 proc eco_touched_nets { before rewired } {
   set block [ord::get_db_block]
   set gap [expr { [$block getDbUnitsPerMicron] * 3 / 10 }]
@@ -73,57 +70,45 @@ proc eco_destroy_wires { nets } {
   }
 }
 
-# The pin that the router named in its last DRT-1231 message, from this
-# step's log.
-proc eco_pin_without_access {} {
-  if { [info exists ::env(RUN_LOG_NAME_STEM)] } {
-    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  } else {
-    set log [lindex [lsort -command { apply {{a b} { expr { [file mtime $a] - [file mtime $b] }}} } \
-                       [glob -directory $::env(LOG_DIR) *.log]] end]
-  }
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if { [llength $found] == 0 } {
-    return ""
-  }
-  return [lindex $found end]
-}
-
-proc eco_route { drc_report before rewired } {
-  set block [ord::get_db_block]
-  eco_destroy_wires [dict values [eco_touched_nets $before $rewired]]
-  for { set attempt 1 } { $attempt <= 2 } { incr attempt } {
-    if { ![catch { detailed_route -output_drc $drc_report -droute_end_iter 64 \
-                     -drc_report_iter_step 5 -verbose 1 } message] } {
-      return
+# T07 carries one wire piece that the router cannot take on an ECO: on the
+# scan enable net net10601, a 3 nm M2 stub without extensions ends on a
+# boundary between two of the router's work areas, beside the SE pin of
+# u_agen_dst.last[0][1], whose access points all lie in the other area
+# (DRT-1231, also with no edit at all). Every net with a stub shorter than its
+# layer's pitch loses its wires before routing. One decoder serves every net,
+# since a decoder for each net crashed the session.
+proc eco_stub_nets {} {
+  set nets {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
     }
-    set pin [eco_pin_without_access]
-    if { ![string match *DRT-1231* $message] || $pin eq "" } {
-      error $message
-    }
-    set slash [string last / $pin]
-    set name [string range $pin 0 [expr { $slash - 1 }]]
-    set inst [$block findInst $name]
-    if { $inst eq "NULL" } {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if { $inst eq "NULL" } {
-      error "eco_route.tcl: no instance for the pin $pin"
-    }
-    # A net of many pins, such as the scan enable, stays: routed again, it
-    # took other SE pins' access points.
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] <= 16 } {
-        lappend nets $net
+    $decoder begin [$net getWire]
+    set last ""
+    while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      if { $op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT] } {
+        set pitch [[$decoder getLayer] getPitch]
+        set last ""
+      } elseif { $op == $odb::dbWireDecoder_POINT_EXT } {
+        lassign [$decoder getPoint_ext] x y ext
+        if { $ext == 0 && $last ne "" && abs($x - [lindex $last 0]) + abs($y - [lindex $last 1]) < $pitch } {
+          lappend nets $net
+          break
+        }
+        set last [expr { $ext == 0 ? [list $x $y] : "" }]
+      } else {
+        set last ""
       }
     }
-    utl::warn FLW 761 "ECO: $pin has no access point; the nets of [$inst getName] are routed again."
-    eco_destroy_wires $nets
   }
-  error "eco_route.tcl: detailed routing stopped on pins without access points twice"
+  utl::info FLW 762 "ECO: [llength $nets] nets with wire stubs routed again: [join [lmap net $nets { $net getName }] {, }]."
+  return $nets
+}
+
+# A second detailed_route in one session reuses the router's design, so a
+# failure ends the round.
+proc eco_route { drc_report before rewired } {
+  eco_destroy_wires [concat [dict values [eco_touched_nets $before $rewired]] [eco_stub_nets]]
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 }

@@ -69,8 +69,8 @@ the slice's timing views had no edge limit at their inputs, which hid 1,320 fill
 input to 320 ps, and two ECO rounds on the routed top are written (`make top-eco`, run T08). The first adds a
 repeater halfway along each H arm; its leaf clones and port register moves are held back. The second repairs slew,
 setup and hold on the first round's extraction and redraws M8 and M9 as a 3 um mesh. Neither has a routed result:
-the detailed router stops on DRT-1231 at an SE pin that no edit touched, so the top's sign-off, flat timing, scan
-and hand-off still read T07.
+every attempt stopped the detailed router with DRT-1231 at an SE pin that no edit touched, traced afterwards to a
+wire stub in T07, so the top's sign-off, flat timing, scan and hand-off still read T07.
 
 Closed:
 - The specification, interface, integration notes and design review in `doc/`, with the findings of the plan's
@@ -100,9 +100,11 @@ Closed:
   22479ac with an empty HOME (31 minutes at 2 threads a job).
 
 Open:
-- The top's ECO rounds do not route: DRT-1231 on `u_agen_dst.last[0][1]$_DFFE_PP_/SE`, a pin that no edit
-  touched, in every attempt; routing its scan enable net again passes it, but then another SE pin of that net
-  loses its access point (`runs/top_t08_eco.rst`, section 4). Until then the top's figures are T07's.
+- The top's ECO rounds have not routed: every attempt stopped with DRT-1231 on
+  `u_agen_dst.last[0][1]$_DFFE_PP_/SE`. The cause was traced afterwards to a 3 nm wire stub of T07's scan enable
+  net `net10601` (it stops the router with no edit at all), and `flow/txp_top/eco_route.tcl` now routes every net
+  with such a stub again; the rounds have not run with it (`runs/top_t08_eco.rst`, section 4). Until then the top's
+  figures are T07's.
 - Top timing (run T07): setup -23.1 ps in the coalescer, hold -13.0 ps at FF in the read port, -5.5 ps in shift on
   `pwr_off_ack`; port register skew 94.9 ps against 50 ps, clock pin slew 87.4 ps at TT on 37 pins, and the H's
   east arm at 0.346 ns. With the H repeaters, before any repair, setup reads -50.1 ps, since the slices are then
