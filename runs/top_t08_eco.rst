@@ -90,7 +90,12 @@ after it, 6,476 nets to route again).
   (809 violations, 30 minutes at 4 threads) without DRT-1231 before it was stopped. A scan of all nets finds the
   stub on ``net10601`` alone. ``flow/txp_top/eco_route.tcl`` now destroys the wires of every net with such a stub
   before routing, and no longer retries in the same session, since a second ``detailed_route`` there reuses the
-  router's design. The rounds have not run with it.
+  router's design. The first round with the repeaters alone was run once more with it: the stub net was routed
+  again and the stop at ``u_agen_dst.last[0][1]`` did not come back, but after 1,045 violations in the 0th
+  iteration and 896 in the 1st (54 minutes at 8 threads), the 2nd stopped with DRT-1231 on
+  ``u_rd_port.queue[0][26]$_DFFE_PP_/SI``, a pin that the scan had not flagged. Rerouting the scan enable net
+  through the routed strip is what makes most of those violations; the next attempt is to reroute the stub alone
+  (cut the stub piece out of the net's wire) rather than the whole net.
 - With several corners and the port delays against the mean arrival, the constraints must follow the parasitics:
   both scripts read the SPEF, source the constraints and read it again. As routed, setup TNS then reads -153.4 ps
   (-139.2 ps with the constraints read first).

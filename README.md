@@ -103,8 +103,9 @@ Open:
 - The top's ECO rounds have not routed: every attempt stopped with DRT-1231 on
   `u_agen_dst.last[0][1]$_DFFE_PP_/SE`. The cause was traced afterwards to a 3 nm wire stub of T07's scan enable
   net `net10601` (it stops the router with no edit at all), and `flow/txp_top/eco_route.tcl` now routes every net
-  with such a stub again; the rounds have not run with it (`runs/top_t08_eco.rst`, section 4). Until then the top's
-  figures are T07's.
+  with such a stub again. With that, the first round passed the old stop but stopped in its 2nd iteration with
+  DRT-1231 on another pin (`u_rd_port.queue[0][26]$_DFFE_PP_/SI`), after 896 violations from routing the whole
+  scan enable net again (`runs/top_t08_eco.rst`, section 4). Until the rounds route, the top's figures are T07's.
 - Top timing (run T07): setup -23.1 ps in the coalescer, hold -13.0 ps at FF in the read port, -5.5 ps in shift on
   `pwr_off_ack`; port register skew 94.9 ps against 50 ps, clock pin slew 87.4 ps at TT on 37 pins, and the H's
   east arm at 0.346 ns. With the H repeaters, before any repair, setup reads -50.1 ps, since the slices are then
