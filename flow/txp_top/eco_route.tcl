@@ -71,12 +71,18 @@ proc eco_destroy_wires { nets } {
 }
 
 # T07 carries one wire piece that the router cannot take on an ECO: on the
-# scan enable net net10601, a 3 nm M2 stub without extensions ends on a
-# boundary between two of the router's work areas, beside the SE pin of
-# u_agen_dst.last[0][1], whose access points all lie in the other area
-# (DRT-1231, also with no edit at all). Every net with a stub shorter than its
-# layer's pitch loses its wires before routing. One decoder serves every net,
-# since a decoder for each net crashed the session.
+# scan enable net net10601, a 3 nm M2 path of its own, both ends without
+# extension, bridges the end of an M2 wire (whose default extension already
+# covers it) and a via, on a boundary between two of the router's work areas,
+# beside the SE pin of u_agen_dst.last[0][1], whose access points all lie in
+# the other area (DRT-1231, also with no edit and with pin_access run first).
+# Routing the whole net again cost about a thousand violations and stopped on
+# another pin, so only such pieces are cut out: each net with a path shorter
+# than its layer's pitch whose two points carry a zero extension gets its wire
+# written again without that path. The wire is read back from a DEF of the
+# design, since the database's wire decoder gives no patch rectangle in Tcl.
+
+# Nets that carry a stub, from a scan of every wire.
 proc eco_stub_nets {} {
   set nets {}
   set decoder [odb::dbWireDecoder]
@@ -87,28 +93,159 @@ proc eco_stub_nets {} {
     $decoder begin [$net getWire]
     set last ""
     while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
-      if { $op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT] } {
+      if { $op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT } {
         set pitch [[$decoder getLayer] getPitch]
         set last ""
+        set points 0
       } elseif { $op == $odb::dbWireDecoder_POINT_EXT } {
         lassign [$decoder getPoint_ext] x y ext
-        if { $ext == 0 && $last ne "" && abs($x - [lindex $last 0]) + abs($y - [lindex $last 1]) < $pitch } {
+        incr points
+        if { $points == 2 && $ext == 0 && $last ne "" && abs($x - [lindex $last 0]) + abs($y - [lindex $last 1]) < $pitch } {
           lappend nets $net
           break
         }
         set last [expr { $ext == 0 ? [list $x $y] : "" }]
+      } elseif { $op == $odb::dbWireDecoder_POINT } {
+        incr points
+        set last ""
       } else {
         set last ""
       }
     }
   }
-  utl::info FLW 762 "ECO: [llength $nets] nets with wire stubs routed again: [join [lmap net $nets { $net getName }] {, }]."
   return $nets
+}
+
+# The ROUTED text of one net in a DEF, as a list of its path statements.
+proc eco_def_paths { def_text name } {
+  set at [string first " - $name " $def_text]
+  if { $at < 0 } {
+    return {}
+  }
+  set stop [string first ";" $def_text $at]
+  set text [string range $def_text $at [expr { $stop - 1 }]]
+  set routed [string first "+ ROUTED " $text]
+  if { $routed < 0 } {
+    return {}
+  }
+  set body [string range $text [expr { $routed + 9 }] end]
+  foreach word {"+ USE" "+ SOURCE" "+ WEIGHT" "+ PROPERTY"} {
+    set cut [string first $word $body]
+    if { $cut >= 0 } {
+      set body [string range $body 0 [expr { $cut - 1 }]]
+    }
+  }
+  set paths {}
+  foreach statement [split [string map {"\n" " " " NEW " "\x01"} $body] "\x01"] {
+    lappend paths [string trim $statement]
+  }
+  return $paths
+}
+
+# Writes one DEF path statement with the encoder: a layer, points with '*'
+# for a repeated coordinate and an optional extension, and an optional via or
+# patch rectangle. With no encoder the statement is only parsed.
+proc eco_encode_path { encoder tech block statement } {
+  if { $encoder eq "" } {
+    set encoder eco_parse_only
+  }
+  set words [regexp -all -inline {\(|\)|[^\s()]+} $statement]
+  set layer [$tech findLayer [lindex $words 0]]
+  if { $layer eq "NULL" } {
+    utl::error FLW 766 "ECO: unknown layer in '$statement'."
+  }
+  $encoder newPath $layer ROUTED
+  set i 1
+  set x ""
+  set y ""
+  set n [llength $words]
+  while { $i < $n } {
+    set word [lindex $words $i]
+    if { $word eq "(" } {
+      set close [lsearch -start $i $words ")"]
+      set values [lrange $words [expr { $i + 1 }] [expr { $close - 1 }]]
+      lassign $values vx vy ext
+      if { $vx ne "*" } { set x $vx }
+      if { $vy ne "*" } { set y $vy }
+      if { [llength $values] == 3 } {
+        $encoder addPoint $x $y $ext
+      } elseif { [llength $values] == 2 } {
+        $encoder addPoint $x $y
+      } else {
+        utl::error FLW 767 "ECO: unparsed point in '$statement'."
+      }
+      set i [expr { $close + 1 }]
+    } elseif { $word eq "RECT" } {
+      if { [lindex $words [expr { $i + 1 }]] ne "(" || [lindex $words [expr { $i + 6 }]] ne ")" } {
+        utl::error FLW 768 "ECO: unparsed patch in '$statement'."
+      }
+      $encoder addRect {*}[lrange $words [expr { $i + 2 }] [expr { $i + 5 }]]
+      set i [expr { $i + 7 }]
+    } elseif { [set via [$tech findVia $word]] ne "NULL" } {
+      $encoder addTechVia $via
+      incr i
+    } elseif { [set via [$block findVia $word]] ne "NULL" } {
+      $encoder addVia $via
+      incr i
+    } else {
+      utl::error FLW 769 "ECO: unparsed word '$word' in '$statement'."
+    }
+  }
+}
+
+proc eco_parse_only { args } {}
+
+proc eco_is_stub_statement { tech statement } {
+  if { ![regexp {^(\S+) \( (\d+) (\d+) 0 \) \( (\S+) (\S+) 0 \)$} $statement -> layer x1 y1 x2 y2] } {
+    return 0
+  }
+  if { $x2 eq "*" } { set x2 $x1 }
+  if { $y2 eq "*" } { set y2 $y1 }
+  set pitch [[$tech findLayer $layer] getPitch]
+  return [expr { abs($x1 - $x2) + abs($y1 - $y2) < $pitch }]
+}
+
+# Cuts the stubs; returns the nets whose stub this cannot cut, for routing.
+proc eco_cut_stubs { def_file } {
+  set nets [eco_stub_nets]
+  if { $nets eq {} } {
+    utl::info FLW 762 "ECO: no wire stubs."
+    return {}
+  }
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  write_def $def_file
+  set channel [open $def_file]
+  set def_text [read $channel]
+  close $channel
+  set cut {}
+  set left {}
+  foreach net $nets {
+    set name [$net getName]
+    set paths [eco_def_paths $def_text $name]
+    set keep [lmap statement $paths { expr { [eco_is_stub_statement $tech $statement] ? [continue] : $statement } }]
+    set stubs [expr { [llength $paths] - [llength $keep] }]
+    if { $paths eq {} || $stubs == 0 || [catch { foreach statement $keep { eco_encode_path "" $tech $block $statement } }] } {
+      lappend left $net
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach statement $keep {
+      eco_encode_path $encoder $tech $block $statement
+    }
+    $encoder end
+    lappend cut "$name ($stubs of [llength $paths] paths)"
+  }
+  file delete $def_file
+  utl::info FLW 762 "ECO: wire stubs cut from [llength $cut] nets: [join $cut {, }]; [llength $left] nets with other stubs routed again: [join [lmap net $left { $net getName }] {, }]."
+  return $left
 }
 
 # A second detailed_route in one session reuses the router's design, so a
 # failure ends the round.
 proc eco_route { drc_report before rewired } {
-  eco_destroy_wires [concat [dict values [eco_touched_nets $before $rewired]] [eco_stub_nets]]
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+  eco_destroy_wires [concat [dict values [eco_touched_nets $before $rewired]] [eco_cut_stubs [file rootname $drc_report]_stubs.def]]
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 }

@@ -183,7 +183,16 @@ eco_folders             = $(foreach kind,results logs reports,$(TOP_WORK)/$(kind
 .PHONY: top-eco
 top-eco: $(TOP_WORK)/eco.done
 
-$(TOP_WORK)/eco_clock.done: $(TOP_WORK)/final.done $(addprefix $(PROJECT)/flow/txp_top/,eco_clock.tcl eco_route.tcl) $(ABSTRACT_WORK)/abstract.done
+TOP_ECO_CLOCK_INPUTS    = $(addprefix $(PROJECT)/flow/txp_top/,eco_clock.tcl eco_route.tcl) $(PROJECT)/constraints/txp_top.sdc
+TOP_ECO_INPUTS          = $(addprefix $(PROJECT)/flow/txp_top/,eco.tcl eco_route.tcl pdn_eco.tcl) $(PROJECT)/constraints/txp_top.sdc
+
+$(TOP_WORK)/eco_clock.digest: FORCE
+	$(call digest,$(TOP_ECO_CLOCK_INPUTS),$(TOP_CONFIG),Finishing)
+
+$(TOP_WORK)/eco.digest: FORCE
+	$(call digest,$(TOP_ECO_INPUTS),$(TOP_CONFIG),Finishing)
+
+$(TOP_WORK)/eco_clock.done: $(TOP_WORK)/final.done $(TOP_WORK)/eco_clock.digest $(ABSTRACT_WORK)/abstract.done
 	rm -rf $(call eco_folders,eco_clock)
 	mkdir -p $(call eco_folders,eco_clock)
 	for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_ECO_CLOCK_RESULTS)/; done
@@ -192,7 +201,7 @@ $(TOP_WORK)/eco_clock.done: $(TOP_WORK)/final.done $(addprefix $(PROJECT)/flow/t
 	$(TOP_ECO_CLOCK) do-6_report
 	touch $@
 
-$(TOP_WORK)/eco.done: $(TOP_WORK)/eco_clock.done $(addprefix $(PROJECT)/flow/txp_top/,eco.tcl eco_route.tcl pdn_eco.tcl) $(ABSTRACT_WORK)/abstract.done
+$(TOP_WORK)/eco.done: $(TOP_WORK)/eco_clock.done $(TOP_WORK)/eco.digest $(ABSTRACT_WORK)/abstract.done
 	rm -rf $(call eco_folders,eco)
 	mkdir -p $(call eco_folders,eco)
 	for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/; done
