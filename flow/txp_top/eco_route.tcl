@@ -243,9 +243,94 @@ proc eco_cut_stubs { def_file } {
   return $left
 }
 
+# The router's own check reads about 900 markers in T07 with no edit at all
+# (916 after one iteration on a copy of T07 with only the stub net routed
+# again; 1,023 and 895 after the 0th and 1st iterations of the first round):
+# M1 and M2 spacing between signal vias at cell pins and the supply rails,
+# most of them around the designed clock tree's gates in the strip. They lie
+# on nets that no round touches, further iterations do not clear them (each
+# takes about 20 minutes over the whole die), and sign-off's DRC deck is the
+# judge of the layout. The router therefore runs two iterations (0 and 1) by
+# default, and the markers on the nets that the round routed again are
+# counted apart from the rest.
+proc eco_marker_summary { drc_report nets } {
+  set mine [dict create]
+  foreach net $nets {
+    dict set mine "net:[$net getName]" 1
+  }
+  set total 0
+  set own 0
+  set kinds [dict create]
+  set channel [open $drc_report]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^violation type: (.*)$} $line -> kind] } {
+      incr total
+    } elseif { [regexp {srcs: (.*)$} $line -> sources] } {
+      foreach source [split [string trim $sources]] {
+        if { [dict exists $mine $source] } {
+          incr own
+          dict incr kinds $kind
+          break
+        }
+      }
+    }
+  }
+  close $channel
+  # The nets routed again that still carry a marker, for the next round.
+  set marked [dict create]
+  set channel [open $drc_report]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {srcs: (.*)$} $line -> sources] } {
+      foreach source [split [string trim $sources]] {
+        if { [dict exists $mine $source] } {
+          dict set marked [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $channel
+  set channel [open $drc_report.nets w]
+  foreach name [dict keys $marked] {
+    puts $channel $name
+  }
+  close $channel
+  utl::info FLW 770 "ECO: [expr { $total - $own }] router markers on nets left alone, $own on nets routed again ([join [lmap {k n} $kinds { list $k $n }] {, }])."
+}
+
 # A second detailed_route in one session reuses the router's design, so a
 # failure ends the round.
+#
+# A net that the round before routed again and left with a marker (a list in
+# TOP_ECO_PRIOR_NETS, which that round wrote beside its report) is routed
+# again here too: the first round left a 2 nm M4 short to VSS and a V3 cut
+# spacing marker on clock_h_west_repeater_out.
+proc eco_prior_nets {} {
+  if { ![info exists ::env(TOP_ECO_PRIOR_NETS)] || $::env(TOP_ECO_PRIOR_NETS) eq "" } {
+    return {}
+  }
+  set channel [open $::env(TOP_ECO_PRIOR_NETS)]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  set nets {}
+  foreach name $names {
+    if { $name eq "" } {
+      continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 771 "ECO: net $name of the round before is not in the design."
+    }
+    lappend nets $net
+  }
+  utl::info FLW 772 "ECO: [llength $nets] nets with markers from the round before routed again: [join $names {, }]."
+  return $nets
+}
+
 proc eco_route { drc_report before rewired } {
-  eco_destroy_wires [concat [dict values [eco_touched_nets $before $rewired]] [eco_cut_stubs [file rootname $drc_report]_stubs.def]]
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
+  set nets [concat [dict values [eco_touched_nets $before $rewired]] [eco_prior_nets] \
+              [eco_cut_stubs [file rootname $drc_report]_stubs.def]]
+  eco_destroy_wires $nets
+  set end_iter [expr { [info exists ::env(TOP_ECO_DRT_END_ITER)] ? $::env(TOP_ECO_DRT_END_ITER) : 1 }]
+  detailed_route -output_drc $drc_report -droute_end_iter $end_iter -drc_report_iter_step 1 -verbose 1
+  eco_marker_summary $drc_report $nets
 }

@@ -180,6 +180,10 @@ TOP_ECO                 = $(TOP) FLOW_VARIANT=eco
 TOP_ECO_RESULTS        := $(TOP_WORK)/results/asap7/txp_top/eco
 eco_folders             = $(foreach kind,results logs reports,$(TOP_WORK)/$(kind)/asap7/txp_top/$(1))
 
+# The second round's result is the top's final layout, which sign-off, flat
+# timing, scan and the hand-off read.
+TOP_FINAL_RESULTS      := $(TOP_ECO_RESULTS)
+
 .PHONY: top-eco
 top-eco: $(TOP_WORK)/eco.done
 
@@ -207,7 +211,8 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/eco_clock.done $(TOP_WORK)/eco.digest $(ABSTRA
 	for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_ECO_RESULTS)/; done
 	for suffix in odb spef; do cp $(TOP_ECO_CLOCK_RESULTS)/6_final.$$suffix $(TOP_ECO_RESULTS)/6_eco_in.$$suffix; done
 	cp $(TOP_ECO_CLOCK_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
-	$(TOP_ECO) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ECO) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  TOP_ECO_PRIOR_NETS=$(TOP_WORK)/reports/asap7/txp_top/eco_clock/6_eco_clock_drc.rpt.nets
 	$(TOP_ECO) do-6_report
 	$(TOP_ECO) do-gds
 	touch $@
