@@ -220,9 +220,17 @@ set_dont_touch $clamps
 utl::info FLW 757 "ECO: [llength $clamps] isolation clamps kept."
 
 # The slice views limit the edge at every slice pin to 320 ps, which the
-# fill bus broke on most of its pins in run T07.
-repair_design -slew_margin 10 -cap_margin 10
-report_step "slew repaired"
+# fill bus broke on most of its pins in run T07. Repaired here by buffering,
+# it took 1,054 buffers on 568 nets in the row under the slices, the die's
+# most crowded: the incremental global route overflowed there and the
+# detailed router met 21,160 markers by half of its 0th iteration. The slew
+# repair therefore stays off (TOP_ECO_SLEW = 0) until it can be done by
+# sizing the drivers or with room in that row, and the fill bus's edges stay
+# an open miss.
+if { [info exists ::env(TOP_ECO_SLEW)] && $::env(TOP_ECO_SLEW) } {
+  repair_design -slew_margin 10 -cap_margin 10
+  report_step "slew repaired"
+}
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 report_step "setup repaired"
 
@@ -257,7 +265,11 @@ report_checks -path_delay min -group_count 3 -format full_clock_expanded -fields
 # Routing and fill
 # ----------------------------------------------------------------------------
 
-global_route -end_incremental
+# With the slew repair, the incremental global route ended with overflow
+# (GRT-0116) in the row under the slices. Any overflow is left to the
+# detailed router, whose markers on the round's nets are counted.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 source $::flow_dir/eco_route.tcl
 eco_route $::env(REPORTS_DIR)/6_eco_drc.rpt $::before $::rewired
 
