@@ -171,7 +171,16 @@ SLICE_ECO_RESULTS      := $(SLICE_WORK)/results/asap7/txp_slice/eco
 .PHONY: slice-eco
 slice-eco: $(SLICE_WORK)/eco_slew.done
 
-$(SLICE_WORK)/eco.done: $(SLICE_WORK)/final.done $(PROJECT)/flow/txp_slice/eco.tcl
+$(SLICE_WORK)/eco.digest: FORCE
+	$(call digest,$(PROJECT)/flow/txp_slice/eco.tcl $(PROJECT)/constraints/txp_slice.sdc,$(SLICE_CONFIG),Finishing)
+
+$(SLICE_WORK)/eco_vt.digest: FORCE
+	$(call digest,$(PROJECT)/flow/txp_slice/eco_vt.tcl,$(SLICE_CONFIG),Finishing)
+
+$(SLICE_WORK)/eco_slew.digest: FORCE
+	$(call digest,$(PROJECT)/flow/txp_slice/eco_slew.tcl,$(SLICE_CONFIG),Finishing)
+
+$(SLICE_WORK)/eco.done: $(SLICE_WORK)/final.done $(SLICE_WORK)/eco.digest
 	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_WORK)/logs/asap7/txp_slice/eco $(SLICE_WORK)/reports/asap7/txp_slice/eco
 	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_WORK)/logs/asap7/txp_slice/eco $(SLICE_WORK)/reports/asap7/txp_slice/eco
 	for file in 1_2_yosys.v 1_synth.sdc; do cp $(SLICE_RESULTS)/$$file $(SLICE_ECO_RESULTS)/; done
@@ -183,14 +192,14 @@ $(SLICE_WORK)/eco.done: $(SLICE_WORK)/final.done $(PROJECT)/flow/txp_slice/eco.t
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_route.sdc
 	touch $@
 
-$(SLICE_WORK)/eco_vt.done: $(SLICE_WORK)/eco.done $(PROJECT)/flow/txp_slice/eco_vt.tcl
+$(SLICE_WORK)/eco_vt.done: $(SLICE_WORK)/eco.done $(SLICE_WORK)/eco_vt.digest
 	for suffix in odb sdc spef; do cp $(SLICE_ECO_RESULTS)/6_route.$$suffix $(SLICE_ECO_RESULTS)/6_eco_vt_in.$$suffix; done
 	$(SLICE_ECO) run RUN_SCRIPT=$(PROJECT)/flow/txp_slice/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(SLICE_ECO) do-6_report
 	$(SLICE_ECO) do-gds
 	touch $@
 
-$(SLICE_WORK)/eco_slew.done: $(SLICE_WORK)/eco_vt.done $(PROJECT)/flow/txp_slice/eco_slew.tcl
+$(SLICE_WORK)/eco_slew.done: $(SLICE_WORK)/eco_vt.done $(SLICE_WORK)/eco_slew.digest
 	for suffix in odb spef; do cp $(SLICE_ECO_RESULTS)/6_final.$$suffix $(SLICE_ECO_RESULTS)/6_eco_slew_in.$$suffix; done
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_eco_slew_in.sdc
 	$(SLICE_ECO) run RUN_SCRIPT=$(PROJECT)/flow/txp_slice/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew
@@ -270,7 +279,7 @@ ci-check: slice-gpl
 # Targets that sign-off does not measure
 # ============================================================================
 
-SLVT_DBS               ?= $(TOP_WORK)/placed.odb $(SLICE_WORK)/placed.odb*4
+SLVT_DBS               ?= $(TOP_FINAL_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.odb*4
 
 .PHONY: slvt-check slvt-check-bad
 
@@ -298,9 +307,9 @@ signoff:
 signoff-slice: slice-eco
 	$(SIGNOFF) run signoff/txp_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/txp_slice
 
-signoff-top: slice-abstract top-final
+signoff-top: slice-abstract top-eco
 	$(SIGNOFF) run signoff/txp_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/txp_top
 
 # The scripts read the final databases, so those come first.
-signoff-scripts: slice-eco top-final
+signoff-scripts: slice-eco top-eco
 	$(MAKE) --no-print-directory -k slvt-check scan-slice scan-top fourstate flat-timing clock-flat ir-sum

@@ -16,7 +16,7 @@ FLAT_SLICES            := u_slice0 u_slice1 u_slice2 u_slice3
 # Inputs
 # ----------------------------------------------------------------------------
 
-FLAT_TOP_RESULTS       ?= $(BUILD)/txp_top/results/asap7/txp_top/base
+FLAT_TOP_RESULTS       ?= $(TOP_FINAL_RESULTS)
 FLAT_SLICE_RESULTS     ?= $(BUILD)/txp_slice/results/asap7/txp_slice/eco
 FLAT_TOP_NETLIST       ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF          ?= $(FLAT_TOP_RESULTS)/6_final.spef

@@ -55,8 +55,8 @@ handoff-slice: slice-abstract slice-eco
 # Top
 # ============================================================================
 
-HANDOFF_TOP_DB         := $(TOP_RESULTS)/6_final.odb
-HANDOFF_TOP_SPEF       := $(TOP_RESULTS)/6_final.spef
+HANDOFF_TOP_DB         := $(TOP_FINAL_RESULTS)/6_final.odb
+HANDOFF_TOP_SPEF       := $(TOP_FINAL_RESULTS)/6_final.spef
 HANDOFF_TOP_MODEL      := $(HANDOFF_WORK)/txp_top
 HANDOFF_MEMORY_LIBS     = $(ASAP7_LIB_DIR)/fakeram7_64x256.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 
@@ -84,10 +84,10 @@ $(HANDOFF_TOP_MODEL)/views.done: $(wildcard $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF
 	$(call handoff_top_view,fast,FF)
 	touch $@
 
-HANDOFF_TOP_VIEWS       = $(TOP_RESULTS)/6_final.gds=txp_top.gds \
+HANDOFF_TOP_VIEWS       = $(TOP_FINAL_RESULTS)/6_final.gds=txp_top.gds \
                           $(HANDOFF_TOP_MODEL)/txp_top.lef=txp_top.lef \
                           $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_MODEL)/txp_top_$(corner).lib=txp_top_$(corner).lib) \
-                          $(TOP_RESULTS)/6_final.v=txp_top.v \
+                          $(TOP_FINAL_RESULTS)/6_final.v=txp_top.v \
                           $(HANDOFF_TOP_SPEF)=txp_top.spef \
                           $(PROJECT)/constraints/txp_top.sdc=txp_top.sdc \
                           $(PROJECT)/upf/txp_top.upf=txp_top.upf

@@ -13,7 +13,7 @@ SCAN_RUN               := $(PROJECT)/scripts/scan_shift.sh
 SCAN_BUILD             := $(BUILD)/scan
 SCAN_SLICE_WORK        := $(BUILD)/txp_slice
 SCAN_SLICE_STAGES      := $(SCAN_SLICE_WORK)/results/asap7/txp_slice/base
-SCAN_TOP_STAGES        := $(BUILD)/txp_top/results/asap7/txp_top/base
+SCAN_TOP_STAGES        := $(TOP_FINAL_RESULTS)
 
 latest = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb)) $(2))
 

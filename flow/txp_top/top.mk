@@ -23,7 +23,7 @@ TOP_PLACE_INPUTS        = $(PROJECT)/flow/txp_top/bands.tcl
 TOP_SCAN_INPUTS         = $(PROJECT)/scripts/scan_stitch.tcl
 TOP_CTS_INPUTS          = $(addprefix $(PROJECT)/flow/txp_top/,clock_tree_setup.tcl clock_tree_repair.tcl)
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-final top-report slice-abstract
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-final top-report top-picture slice-abstract
 
 top-synth:      $(TOP_WORK)/synth.done
 top-floorplan:  $(TOP_WORK)/floorplan.done
@@ -217,6 +217,26 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/eco_clock.done $(TOP_WORK)/eco.digest $(ABSTRA
 	$(TOP_ECO) do-gds
 	touch $@
 
+# The second round's result is routed further, without edits, in a variant of
+# its own (eco_drc.tcl).
+TOP_ECO_DRC             = $(TOP) FLOW_VARIANT=eco_drc
+TOP_ECO_DRC_RESULTS    := $(TOP_WORK)/results/asap7/txp_top/eco_drc
+
+$(TOP_WORK)/eco_drc.digest: FORCE
+	$(call digest,$(addprefix $(PROJECT)/flow/txp_top/,eco_drc.tcl eco_route.tcl),$(TOP_CONFIG),Finishing)
+
+$(TOP_WORK)/eco_drc.done: $(TOP_WORK)/eco.done $(TOP_WORK)/eco_drc.digest
+	rm -rf $(call eco_folders,eco_drc)
+	mkdir -p $(call eco_folders,eco_drc)
+	for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_ECO_DRC_RESULTS)/; done
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_DRC_RESULTS)/6_eco_drc_in.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_DRC_RESULTS)/6_eco_drc_in.sdc
+	$(TOP_ECO_DRC) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_drc.tcl RUN_LOG_NAME_STEM=6_0_eco_drc \
+	  TOP_ECO_PRIOR_NETS=$(TOP_WORK)/reports/asap7/txp_top/eco/6_eco_drc.rpt.nets
+	$(TOP_ECO_DRC) do-6_report
+	$(TOP_ECO_DRC) do-gds
+	touch $@
+
 # ============================================================================
 # Report and picture
 # ============================================================================
@@ -238,3 +258,8 @@ top-report:
 	klayout -zz -r $(PROJECT)/flow/txp_top/picture.py -rd def=$(TOP_WORK)/report.def \
 	  -rd lefs="$(TOP_LEFS)" -rd layers="OUTLINE M9" -rd out=$(TOP_WORK)/txp_top_placed.png || status=1; \
 	exit $$status
+
+# The routed picture in runs/ (outline, macros and M9), from the final DEF.
+top-picture:
+	klayout -zz -r $(PROJECT)/flow/txp_top/picture.py -rd def=$(TOP_FINAL_RESULTS)/6_final.def \
+	  -rd lefs="$(TOP_LEFS)" -rd layers="OUTLINE M9" -rd out=$(PROJECT)/runs/txp_top_routed.png
