@@ -33,6 +33,7 @@ T06b       top      final           -70.9      -945.0       -22.8     0         
 S07        slice    sign-off        +4.4       0            +2.5      0         0      5,402       slice_s07_eco_slew
 T07        top      global route    +2.5       0            +13.2     0         n/a    n/a         top_t07_margins
 T07        top      sign-off        -23.1      -158.7       -13.0     0         0      10,310      top_t07_margins
-T08        top      ECO, unrouted   -50.1      -348.5       -12.7     n/a       n/a    n/a         top_t08_eco
+T08a       top      sign-off parts  -25.3      -269.0       -12.7     n/a       n/a    n/a         top_t08_eco
+T08b       top      sign-off parts  -10.1      -11.3        +14.8     n/a       n/a    10,353      top_t08_eco
 B01        bench    RTL             n/a        n/a          n/a       n/a       n/a    n/a         bench_b01_tile_rate
 =========  =======  ==============  =========  ===========  ========  ========  =====  ==========  =====================

@@ -47,55 +47,102 @@ with the sign-off parasitics, and four causes were found.
 3 Results
 =========
 
-Neither round has reached a routed database. The figures below are the first round's own reports, in one session
-on T07's extraction (``6_0_eco_clock.log``); a net that the round changed is estimated from its global route.
+The first round (T08a: the H repeaters alone, ``TOP_ECO_SINKS`` at 0) routed, and ``signoff run --only
+slack,clocks,electrical`` was run on its final database with a copy of the configuration that names it. The
+first columns are the round's own reports in its session on T07's extraction, where a changed net is estimated
+from its global route.
 
-The table gives the first round's figures at SS in the flow's mode, as routed and after the H repeaters.
+==========================================  ==========  ==================  ======================
+Figure                                      As routed   H repeaters added   T08a, sign-off
+==========================================  ==========  ==================  ======================
+Setup WNS, func at SS, ps                   -23.1       -50.1               -25.3 (36 endpoints)
+Setup TNS, func at SS, ps                   -153.4      -348.5              -269.0
+Setup WNS, func_off / shift at SS, ps       n/a         n/a                 -22.7 / -12.0
+Hold WNS at FF, ps                          -13.0       -12.7               -12.7 (50 endpoints)
+Pins over the slew limit at SS              1,320       1,319               1,318
+Port register skew at SS, ps                99.4        99.3                94.3 (73 over 50 ps)
+Register clock pin slew at TT, ps           n/a         n/a                 87.4 (37 pins over 60)
+==========================================  ==========  ==================  ======================
 
-==========================================  ==========  ==================
-Figure                                      As routed   H repeaters added
-==========================================  ==========  ==================
-Setup WNS, ps                               -23.1       -50.1
-Setup TNS, ps                               -153.4      -348.5
-Hold WNS (fast corner), ps                  -13.0       -12.7
-Pins over the slew limit (slice views)      1,320       1,319
-Port registers beyond 40 ps of the mean     130         128
-Register clock pins over 50 ps at SS        54          53
-==========================================  ==========  ==================
+As routed, the repeaters cost far less than the estimate said: -25.3 ps against -50.1 ps, the flow's final report
+of the round agreeing (-25.3 ps, TNS -216.4 ps, hold -14.0 ps). The port skew and the clock pin slew are T07's,
+since the leaf clones and port register moves stay held.
 
-The repeaters clock the slices earlier, so setup into the slices loses what the arms gained. The second round,
-which is to repair that on the extraction, has not run. In an earlier attempt of the first round, with the leaf
-clones and the port register moves enabled, 13 clones took 51 far register pins and left 2 clock pins over 50 ps
-at SS (both slice clock gate pins, which the H feeds), and 93 moves (at most four a sink net) left 41 port
-registers beyond 40 ps, the worst 72.7 ps from the mean; the 34 ``u_wr_port.address_out`` registers had no sink
-net within 30 um.
+The second round (T08b) repaired on the first round's extraction. In its session, with the slew repair, setup went
+from -25.3 ps to +12.2 ps, hold at the fast corner from -12.7 ps to +15.0 ps, and 58 slew pins were left (1,054
+buffers on 568 nets, 3 setup buffers and 15 resized cells, 115 hold buffers); that version did not route (section
+4). Without it (``TOP_ECO_SLEW`` at 0), the session read
+setup -10.2 ps after its setup repair and hold +15.0 ps after the hold repair (460 changed cells: 115 hold buffers,
+3 setup buffers, 25 buffers removed, 15 resized cells; 2,142 nets routed again). The router had 6,553 markers after
+its 0th iteration and 1,190 after its 1st: 934 on nets left alone and 256 on the round's own (43 Short, 124
+Recheck, 41 end-of-line keep-out, 30 Metal Spacing, 11 cut spacing, 7 end-of-line spacing). The flow's final
+report of the round reads setup +1.7 ps (TNS 0) and hold +6.1 ps.
+
+``signoff run`` in parts on T08b, with the committed configuration naming ``eco/6_final``:
+
+==========================================  ======================================================================
+Check                                       T08b
+==========================================  ======================================================================
+slack                                       setup -10.1 ps in func at SS (2 endpoints, ``scan_in[17]`` to
+                                            ``u_slice3/scan_in[1]``), -1.2 ps in func_off (``m_axi_arready`` to
+                                            ``_72785_/ENA``), shift met; hold +14.8 ps, met everywhere
+clocks                                      port registers 94.5 ps from the mean at SS, clock pin slew 87.9 ps at TT
+                                            on 37 pins (T07's, the sink edits being held)
+electrical                                  1,313 pins over at SS, 1,084 at TT, 982 at FF (the fill bus)
+ir                                          VDD 2.75%, VSS 2.70%, VDD_SW passes (the mesh; estimates)
+routing                                     fails: 177 markers on the second round's nets, 52 of them shorts
+frozen                                      passes against T07 (logic, pins, outline)
+lock, size, placement, design, grid,        pass
+macros, power, parasitics, corners, sdc,
+levels, gatesim, equiv, rtl, structure,
+crossings
+drc, lvs                                    not run on T08b
+==========================================  ======================================================================
+
+``make ir-sum`` on T08b and S07: VDD_SW 1.85% and VSS 2.06% at the slice pins against 2.4% (pass).
+
+A further router stage, ``flow/txp_top/eco_drc.tcl``, reads T08b in a session of its own and changes no cell. Its
+first version left the wires in place and let the router work on every marker: 1,066 of 1,190 were left after the
+0th iteration and as many after the 1st, and the 2nd stopped with DRT-1231 on
+``u_rd_port.queue[0][26]$_DFFE_PP_/SI``, where an earlier attempt of the first round had stopped in its 2nd
+iteration too. The stage now destroys the wires of the 81 nets that the second round left marked and routes them
+again in two iterations; that run had not finished when this record was written.
+
+In an earlier attempt of the first round, with the leaf clones and the port register moves enabled, 13 clones took
+51 far register pins and left 2 clock pins over 50 ps at SS (both slice clock gate pins, which the H feeds), and 93
+moves (at most four a sink net) left 41 port registers beyond 40 ps, the worst 72.7 ps from the mean; the 34
+``u_wr_port.address_out`` registers had no sink net within 30 um.
 
 Repair on parasitics estimated from placement was tried once and dropped: the routed top read -83.3 ps of setup
 there against -23.1 ps extracted, and the repair chased paths that the extraction does not have (TNS -10,029 ps
 after it, 6,476 nets to route again).
 
-4 What failed
-=============
+4 Routing the rounds
+====================
 
-- The detailed router stops in every attempt with DRT-1231 on ``u_agen_dst.last[0][1]$_DFFE_PP_/SE``, a pin that
-  no edit touched, even with only the two repeaters and their ten nets to route. Routing that cell's small nets
-  again does not help. Routing its scan enable net again does, but the router then stopped in its second iteration
-  on another flop's SE pin of the same net (``u_coalescer.tag_rows[61][2]``), after 2,097 violations in the first.
-  The leaf clones and port register moves are therefore held behind ``TOP_ECO_SINKS`` (0), and ``make top-eco``
-  does not yet finish.
-- Cause of the stop, found afterwards in sessions of their own on a copy of T07: the scan enable net
-  ``net10601`` carries a 3 nm M2 stub without extensions at x = 139.650 um, on a boundary between two of the
-  router's work areas, beside the SE pin whose access points all lie in the other area. The stop comes with no edit
-  at all. With that net's wire destroyed in a fresh session, the 0th iteration passed its 10% mark and reached 80%
-  (809 violations, 30 minutes at 4 threads) without DRT-1231 before it was stopped. A scan of all nets finds the
-  stub on ``net10601`` alone. ``flow/txp_top/eco_route.tcl`` now destroys the wires of every net with such a stub
-  before routing, and no longer retries in the same session, since a second ``detailed_route`` there reuses the
-  router's design. The first round with the repeaters alone was run once more with it: the stub net was routed
-  again and the stop at ``u_agen_dst.last[0][1]`` did not come back, but after 1,045 violations in the 0th
-  iteration and 896 in the 1st (54 minutes at 8 threads), the 2nd stopped with DRT-1231 on
-  ``u_rd_port.queue[0][26]$_DFFE_PP_/SI``, a pin that the scan had not flagged. Rerouting the scan enable net
-  through the routed strip is what makes most of those violations; the next attempt is to reroute the stub alone
-  (cut the stub piece out of the net's wire) rather than the whole net.
+- DRT-1231 on ``u_agen_dst.last[0][1]$_DFFE_PP_/SE`` stopped every earlier attempt, with no edit at all too, and
+  with ``pin_access`` run before the global route as the flow's global route step does. Its cause is a 3 nm M2 path
+  of the scan enable net ``net10601`` with both ends at zero extension, which bridges an M2 wire end (whose default
+  extension already covers it) and a via, on a boundary between two of the router's work areas. Routing the whole
+  net again passed that stop. ``flow/txp_top/eco_route.tcl`` now cuts such a path out and keeps the rest of the
+  wire: it writes a DEF, reads the net's path statements back, and encodes the wire again without the stub (the
+  wire decoder gives no patch rectangle in Tcl). On a copy of T07, the DEF after the cut differs from the one
+  before by that one line.
+- The router's own check reads about 900 markers in T07 with no edit: 916 after one iteration on a copy of T07
+  with only ``net10601`` routed again (20 minutes at 8 threads). In the first round they were 1,023 after the 0th
+  iteration and 895 after the 1st: 893 Metal Spacing markers on M1 and M2 between signal vias at cell pins and the
+  supply rails, on nets that no round touched, most of them around the designed clock tree's gates in the strip
+  (``clknet_0_*`` and the gates' output nets). Further iterations do not clear them and each takes about 20
+  minutes over the whole die, so the router now stops after its 1st iteration and the markers on the round's own
+  nets are counted apart. What the record of the earlier attempt put down to routing the scan enable net again
+  was this baseline. sign-off's DRC deck judges the layout; on T07 it passed in the windows that it sampled.
+- The first round's own nets kept 2 markers: a 2 nm M4 short to VSS at (126.50, 83.69) um and a V3 cut spacing
+  marker, both on ``clock_h_west_repeater_out``. The round writes such nets beside its report, and the second round
+  routes them again.
+- The second round with the slew repair: the incremental global route ended with overflow (GRT-0116). Allowed to
+  go on (5,758 nets to route), the detailed router had 21,160 markers at half of its 0th iteration, and the run was
+  stopped. The slew repair is held behind ``TOP_ECO_SLEW`` (0) until it can be done by sizing the drivers or with
+  room in that row.
 - With several corners and the port delays against the mean arrival, the constraints must follow the parasitics:
   both scripts read the SPEF, source the constraints and read it again. As routed, setup TNS then reads -153.4 ps
   (-139.2 ps with the constraints read first).
@@ -125,5 +172,5 @@ was not committed.
 6 Not checked
 =============
 
-DRC of the mesh (it sits at the deck's 2.0 um maximum width and 1.0 um spacing on M8 and M9), the second round,
-flat timing and the flat clock after the repeaters, and the sign-off of any ECO result.
+DRC and LVS of T08a and T08b (the mesh sits at the deck's 2.0 um maximum width and 1.0 um spacing on M8 and M9 and
+has not been through DRC), and any result of the router stage on T08b.

@@ -1,14 +1,17 @@
 # ============================================================================
-# eco_drc.tcl  Further detailed routing of the second ECO round's result
+# eco_drc.tcl  Routing again of the second ECO round's marked nets
 # ============================================================================
 
 # The second round (eco.tcl) routes its changed nets in two router
-# iterations, which clear neither the router's baseline markers on nets that
-# no round touched nor, after a repair of a few hundred cells in the strip,
-# all of the round's own. This stage changes no cell and no net: it reads the
-# second round's final database in a session of its own and lets the router
-# work on every marker for TOP_ECO_DRC_END_ITER more iterations (counted from
-# 0 again), on the global routes that the database keeps.
+# iterations, which left markers on some of its own nets (177 rule markers at
+# sign-off in run T08b, 52 of them shorts). This stage changes no cell and no
+# net: in a session of its own it destroys the wires of the nets that the
+# round wrote beside its report (TOP_ECO_PRIOR_NETS) and routes them again,
+# in TOP_ECO_DRC_END_ITER + 1 router iterations (default 2). Left to work on
+# the markers with the wires in place, the router cleared 124 of 1,190 in its
+# 0th iteration, none in its 1st, and stopped in its 2nd with DRT-1231 on
+# u_rd_port.queue[0][26]$_DFFE_PP_/SI, the pin where an earlier attempt of
+# the first round had stopped in its 2nd iteration too.
 
 set ::flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -22,22 +25,12 @@ if { [info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne "" } {
 }
 set_routing_layers -clock M4-M7
 
-set end_iter [expr { [info exists ::env(TOP_ECO_DRC_END_ITER)] ? $::env(TOP_ECO_DRC_END_ITER) : 4 }]
+source $::flow_dir/eco_route.tcl
+set nets [eco_prior_nets]
+eco_destroy_wires $nets
+set end_iter [expr { [info exists ::env(TOP_ECO_DRC_END_ITER)] ? $::env(TOP_ECO_DRC_END_ITER) : 1 }]
 set report $::env(REPORTS_DIR)/6_eco_drc_drc.rpt
 detailed_route -output_drc $report -droute_end_iter $end_iter -drc_report_iter_step 1 -verbose 1
-
-# The markers on the nets that the second round routed and left marked are
-# counted apart from the rest.
-source $::flow_dir/eco_route.tcl
-set channel [open $::env(TOP_ECO_PRIOR_NETS)]
-set nets {}
-foreach name [split [string trim [read $channel]] "\n"] {
-  set net [[ord::get_db_block] findNet $name]
-  if { $name ne "" && $net ne "NULL" } {
-    lappend nets $net
-  }
-}
-close $channel
 eco_marker_summary $report $nets
 
 filler_placement $::env(FILL_CELLS)

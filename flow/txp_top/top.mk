@@ -222,6 +222,9 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/eco_clock.done $(TOP_WORK)/eco.digest $(ABSTRA
 TOP_ECO_DRC             = $(TOP) FLOW_VARIANT=eco_drc
 TOP_ECO_DRC_RESULTS    := $(TOP_WORK)/results/asap7/txp_top/eco_drc
 
+.PHONY: top-eco-drc
+top-eco-drc: $(TOP_WORK)/eco_drc.done
+
 $(TOP_WORK)/eco_drc.digest: FORCE
 	$(call digest,$(addprefix $(PROJECT)/flow/txp_top/,eco_drc.tcl eco_route.tcl),$(TOP_CONFIG),Finishing)
 

@@ -9,7 +9,8 @@ which is switched off the die while no transform is needed.
 
 ![Routed top level](runs/txp_top_routed.png)
 
-The routed top level of run T07 is shown above with its M9 straps (the placed top of T06b is in
+The routed top level of run T08b is shown above with its M9 mesh (drawn by `make top-picture` from the final DEF;
+the placed top of T06b is in
 `runs/txp_top_placed.png` and the placed slice in `runs/txp_slice_placed.png`). It has the four slices along the
 north edge, each with its eight transpose-buffer SRAMs in two columns, and the 84 um strip below with the descriptor
 SRAM at the west end and the coalescer's eight SRAMs east of the middle.
@@ -23,28 +24,28 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | clk_core at SS, slice | 1.000 ns, setup slack >= 0 | +4.4 ps, SIGNOFF PASS of the whole slice run | S07, 084f2ef |
-| clk_core at SS, top | 1.000 ns, setup slack >= 0 | sign-off: -23.1 ps in func and func_off (23 endpoints in the coalescer), -5.5 ps in shift; +2.5 ps at global route; the first ECO round, not routed, -50.1 ps once the H arms have repeaters | T07, 084f2ef; T08 |
-| Hold at SS and FF | >= 0 | slice +2.5 ps at FF, sign-off; top -13.0 ps at FF on 56 endpoints (`u_rd_port.beat_data` to `fill_data`), sign-off | S07, T07 |
+| clk_core at SS, top | 1.000 ns, setup slack >= 0 | sign-off after the two ECO rounds: -10.1 ps in func on 2 endpoints (`scan_in[17]` to `u_slice3/scan_in[1]`), -1.2 ps in func_off (`m_axi_arready` to a clock gate), shift met; T07 before the rounds -23.1 ps | T08b, 0e03d21; T07, 084f2ef |
+| Hold at SS and FF | >= 0 | slice +2.5 ps at FF, sign-off; top +14.8 ps, met in every mode and corner, sign-off (T07 -13.0 ps) | S07; T08b |
 | Throughput, 64 x 64 BF16 tile | <= 128 cycles | 128 (row-major, 8 x 4 blocked and swizzled sources) | bench `+test=workload`, 264c669 |
 | Drain read latency | <= 7 cycles | 6 cycles, fixed by design, checked by an RTL assertion | bench, 264c669 |
-| Insertion delay, skew | <= 595 ps, <= 100 ps | flat: insertion up to 670.7 ps at SS, skew 184.1 ps at SS and 167.7 ps at FF, the slices' registers 84 to 103 ps later than the top's; port registers spread 94.9 ps at sign-off against 50 ps | `make clock-flat`, T07 |
-| SLVT share | <= 32% of cells | 10.1% over the block, placed (slice synthesis 14.3% in S05) | `make slvt-check`, S02 and T03 |
+| Insertion delay, skew | <= 595 ps, <= 100 ps | flat: insertion up to 623.1 ps at SS (a coalescer SRAM clock) against 595 ps, skew 135.5 ps at SS and 106.3 ps at FF (T07: 670.7, 184.1 and 167.7 ps), the slices' registers 18 to 40 ps later on average than the top's (84 to 103 ps in T07); port registers 94.5 ps from their mean at sign-off against 50 ps | `make clock-flat`, T08b |
+| SLVT share | <= 32% of cells | 8.1% over the block's final layouts (T07 and S07; the ECO rounds swap no threshold) | `make slvt-check`, T07 and S07 |
 | Slice utilization | 54% | 55.2% placed, 59.5% after the tree and repair | S05 |
 | Channels between slices | <= 12 um | 10.0 um | T07 |
 | Outline | about 2:1 | 410.5 x 227.5 um, 1.80:1, after the strip was raised to 84 um for routing | T07, f049e9a |
-| Static IR drop, both rails | <= 3% at 1.25 x peak (slice share 0.8% at peak, top 1.6%) | slice alone 0.60% on VDD_SW and VSS; top from one point a bump 5.99% on VDD and 8.69% on VDD_SW, VSS not solved; a copy of T07 with the ECO's M8/M9 mesh and the committed bump points 2.75% on VDD, 1.25% on VDD_SW and 2.70% on VSS; estimates, the SRAMs' power is what their views state | S07, T07, T08 (trial) |
+| Static IR drop, both rails | <= 3% at 1.25 x peak, so 2.4% at peak (slice share 0.8%, top 1.6%) | top with the M8/M9 mesh from the bump points: VDD 2.75% (misses 2.4%), VSS 2.70% and VDD_SW 1.25% at the top; summed with the slice's 0.60% at the slice pins, VDD_SW 1.85% and VSS 2.06% (`make ir-sum` passes); estimates, the SRAMs' power is what their views state | T08b, S07 |
 | Cells, slice | 24,000 planned | 29,343 logic cells and 4,977 flops at synthesis | S05 |
 | Cells, top | 18,000 planned | 22,548 logic and 12,696 sequential cells at synthesis | T03 |
-| Scan | 20 chains, pwr_off_req low while shifting | slice: 4 chains flush on the final ECO netlist; top: all 20 chains flush on the final netlist with the slice netlists inside (SCAN PASS, 3,316 s) | S07; T07 |
+| Scan | 20 chains, pwr_off_req low while shifting | slice: 4 chains flush on the final ECO netlist; top: all 20 chains flush on the final netlist of T08b with the slice netlists inside (SCAN PASS, 3,172 s) | S07; T08b |
 | Power-off simulation | known outputs, packets accepted, correct transpose after power-up | POWEROFF PASS | `make fourstate`, 95748be |
 | Mutants | 85% of 30, 70% of 20 in control | top passes; slice 27 of 30 and 16 of 20 with its own bench | CI, d38940c |
 
 ## Status
 
 Leonid-TXP is not signed off: the slice is, the top is not. The slice figures above come from commit 084f2ef
-(run S07), the top's sign-off figures from the same commit (run T07), the ECO figures of run T08 from commit
-394ee3e, and the other rows from the runs and commits that they
-name; `runs/runs.rst` lists every run. The RTL is frozen at 264c669.
+(run S07); the top's sign-off figures come from runs T08a and T08b, made with the flow of commit 0e03d21 and judged
+with the configuration of this landing; the other rows come from the runs and commits that they name.
+`runs/runs.rst` lists every run. The RTL is frozen at 264c669.
 
 The slice ends in three ECO rounds on its routed database (`make slice-eco`): a repair on the extracted parasitics
 with a full detailed route, threshold swaps that keep every cell's layout, and (run S07) the sizing of each driver
@@ -55,22 +56,18 @@ typical-only timing view, on DRC over 36 of the die's 150 windows as the command
 metal to the cells' pins (the kit has no LVS deck), and on mutants caught with the slice's own bench: by the top's
 bench alone, which is what binds at a release, 73.3% of 30 are caught against 85%.
 
-The top's last routed database is run T07 (0 routing violations, streamed with the slice of S07). The sign-off
-command ran on it in parts, so the run is not whole and records no figures. Lock, size, placement, design, grid,
-corners, macros, routing, parasitics, power, sdc, constrained, exceptions, levels, gatesim, equiv, crossings, LVS
-and DRC (194 of 966 windows, as the command samples them) pass, and since this landing structure and rtl pass too
-(`signoff run --only electrical,structure,rtl` on T07 with the committed configuration). Slack, clocks,
-electrical and ir fail, as listed in `signoff/pending`.
+The top is routed by the flow (run T07) and then in two ECO rounds on the routed database (`make top-eco`,
+`runs/top_t08_eco.rst`). The first (T08a) puts a repeater halfway along each arm of the clock H, which the router
+had taken round the crowded row under the slices. The second (T08b) repairs setup, shift setup and hold on the
+first round's extraction and redraws M8 and M9 as a 3 um mesh. Both now route: the stop that had ended every earlier
+attempt (DRT-1231 at an SE pin no edit touched) was a 3 nm wire stub in T07, which `flow/txp_top/eco_route.tcl` now
+cuts out of its net's wire.
 
-Reading T07 with the sign-off parasitics found four causes behind the top's misses (`runs/top_t08_eco.rst`): the
-router took both H arms round the crowded row under the slices, so the slices were clocked 84 to 103 ps late;
-the slice's timing views had no edge limit at their inputs, which hid 1,320 fill bus pins with edges of 200 to
-1,200 ps; far register clock pins; and late port registers on long leaf wires. The views now limit every slice
-input to 320 ps, and two ECO rounds on the routed top are written (`make top-eco`, run T08). The first adds a
-repeater halfway along each H arm; its leaf clones and port register moves are held back. The second repairs slew,
-setup and hold on the first round's extraction and redraws M8 and M9 as a 3 um mesh. Neither has a routed result:
-every attempt stopped the detailed router with DRT-1231 at an SE pin that no edit touched, traced afterwards to a
-wire stub in T07, so the top's sign-off, flat timing, scan and hand-off still read T07.
+On T08b the sign-off command ran in parts (`--only`), so the run is not whole and records no figures. Lock, size,
+placement, design, grid, frozen (against T07: logic, pins and outline kept), macros, power, parasitics, corners,
+sdc, levels, gatesim, equiv, rtl, structure and crossings pass. Slack, clocks, electrical and ir are open, routing
+fails, and drc and lvs were not run on T08b, as listed in `signoff/pending` and below. goals reads no bench figure
+in a run in parts.
 
 Closed:
 - The specification, interface, integration notes and design review in `doc/`, with the findings of the plan's
@@ -80,64 +77,68 @@ Closed:
   tile. Coverage passes at both levels.
 - Constraints of every mode at both levels, which pass `signoff run --early` at both levels.
 - The slice from RTL to GDS, three ECO rounds, and SIGNOFF PASS of its whole run (run S07).
-- Scan stitching of both levels by the project's own script; the slice's four chains flush on its final netlist,
-  and all 20 chains flush on the final top of run T07 with the slice netlists inside.
+- Scan stitching of both levels by the project's own script; the slice's four chains flush on its final netlist.
+  All 20 chains of the top flush on the final netlist of T08b with the slice netlists inside (SCAN PASS).
 - The top's designed clock tree (trunk from the southwest corner, H to the four slice clock gates, register groups
-  padded to a slice register's latency), routing with no overflow and no violation, and the GDS with the signed-off
-  slice (runs T06b and T07). On T07 gatesim, equiv, crossings, power, parasitics, levels, structure, rtl, LVS and
-  DRC pass.
-- The top's structure check: the 59 constant outputs and 9 unread inputs are listed under [[allow]] with the RTL's
-  reason for each. The rtl check: Yosys recodes both address generators' phase machines to one-hot and merges their
-  shared state bits, listed under [[retimed]]. The check then passes on T07, with 47 of its 42,979 compare points
-  (in the generators) resting on 20,000 random cycles rather than a proof.
-- The top's bump list: every bump is fed at the points of its own net's straps under a 16 um pad (no pad size is
-  specified), generated by `scripts/bump_sources.py` and checked by `make bump-sources-check` (seen to fail on a
-  changed coordinate). The VSS bumps of T07's top row had stood past their straps' ends.
-- The four-state power-off and reset simulations, the UPF, the SLVT share script, the floorplan check and the ECO
-  layout check, each seen to fail on a bad input.
+  padded to a slice register's latency), the flow's route of T07 with no violation, and two ECO rounds that route.
+- Top hold: met in every mode at every corner on T08b (+14.8 ps; T07 had -13.0 ps at FF). Shift setup met (T07
+  -5.5 ps). Setup from -23.1 ps to -10.1 ps, on two endpoints from block ports into a slice's scan inputs.
+- The drop sum of both levels at the slice pins (`make ir-sum`): VDD_SW 1.85% and VSS 2.06% against 2.4% on T08b
+  with the mesh (estimates from the SRAMs' stated power). The IR maps of VDD and VDD_SW in `runs/` are T08b's.
+- The top's structure and rtl checks, with the reasons under [[allow]] and [[retimed]] (47 of 42,979 rtl compare
+  points, in the address generators, rest on 20,000 random cycles rather than a proof).
+- The top's bump list, generated by `scripts/bump_sources.py` and checked by `make bump-sources-check`.
+- The four-state power-off and reset simulations, the UPF, the SLVT share script (now on the final layouts), the
+  floorplan check and the ECO layout check, each seen to fail on a bad input.
+- Every stage, the ECO rounds included, is redone when the content of its inputs changes.
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
   placement, the early runs, the floorplan check and the four-state simulations. It passed on a clean clone of
-  22479ac with an empty HOME (31 minutes at 2 threads a job).
+  9d74f9b with an empty HOME (20 minutes at 2 threads a job).
 
 Open:
-- The top's ECO rounds have not routed: every attempt stopped with DRT-1231 on
-  `u_agen_dst.last[0][1]$_DFFE_PP_/SE`. The cause was traced afterwards to a 3 nm wire stub of T07's scan enable
-  net `net10601` (it stops the router with no edit at all), and `flow/txp_top/eco_route.tcl` now routes every net
-  with such a stub again. With that, the first round passed the old stop but stopped in its 2nd iteration with
-  DRT-1231 on another pin (`u_rd_port.queue[0][26]$_DFFE_PP_/SI`), after 896 violations from routing the whole
-  scan enable net again (`runs/top_t08_eco.rst`, section 4). Until the rounds route, the top's figures are T07's.
-- Top timing (run T07): setup -23.1 ps in the coalescer, hold -13.0 ps at FF in the read port, -5.5 ps in shift on
-  `pwr_off_ack`; port register skew 94.9 ps against 50 ps, clock pin slew 87.4 ps at TT on 37 pins, and the H's
-  east arm at 0.346 ns. With the H repeaters, before any repair, setup reads -50.1 ps, since the slices are then
-  clocked earlier; the second round is to repair that.
-- Electrical on T07 with the new slice views: 1,320 pins over the 320 ps edge limit at SS, up to 1.196 ns at
-  `u_slice3/fill_data[478]`, nearly all on the fill bus.
-  The limit is the cells' own; the slice's sign-off assumed a BUFx4 drive, so about 90 ps of the first cell's delay
-  behind a 320 ps edge (an HB4xp67 at SS) is still outside the view, and flat timing decides.
-- Flat clock on T07: insertion up to 670.7 ps at SS against 595 ps and skew 184.1 ps against 100 ps; the slices'
-  registers sit 84 to 103 ps later on average than the top's. The H repeaters are the cure, not yet routed.
-- Top drop from the bumps: on T07's grid 5.99% on VDD and 8.69% on VDD_SW from one point a bump. The committed
-  bump points are those of the ECO's M8/M9 mesh, which no routed top has, so on T07 they stand off the straps and
-  ir cannot solve. On a copy of T07 with the mesh, VDD_SW passes at 1.25% and VDD and VSS read 2.75% and 2.70%,
-  limited in the coalescer's SRAM banks below M7, whose cure is M5 and M6 straps over the banks in the floorplan's
-  grid. The mesh has not been through DRC; it sits at the deck's maximum width and minimum spacing.
-- Flat timing on T07 with the slice of S07: func SS setup -136.7 ps from the `scan_in` ports into the slices,
-  through HB4xp67 cells slowed by the slow edge at the slice pins; hold -14.9 ps at FF.
+- Routing on T08b: sign-off's routing check counts 177 rule markers on nets that the second round routed again
+  (52 shorts, 27 of them on M2; cut spacing on V3 to V6, end-of-line and spacing on M2 to M6), which the round's two
+  router iterations left. A further router stage (`make top-eco-drc`, `flow/txp_top/eco_drc.tcl`), which changes
+  no cell and routes the 81 nets that the round left marked again, was started on T08b and had not finished at this
+  landing. Its first version, which left the wires in place, cleared 124 of 1,190 router markers in its 0th
+  iteration, none in its 1st, and stopped in its 2nd with DRT-1231 on `u_rd_port.queue[0][26]$_DFFE_PP_/SI`. DRC
+  and LVS were not run on T08b (T07 passed both). The router's own
+  check also reads about 900 markers on nets that no round touched (M1 and M2 spacing of pin vias to the rails,
+  present in T07 with no edit); sign-off's routing check does not count them and passed T07.
+- Top setup: -10.1 ps in func at SS on 2 endpoints (`scan_in[17]` to `u_slice3/scan_in[1]`) and -1.2 ps in func_off
+  (`m_axi_arready` to the clock gate `_72785_/ENA`).
+- Clocks on T08b: port registers up to 94.5 ps from their mean at SS against 50 ps (`u_wr_port.live`), clock pin
+  slew 87.9 ps at TT on 37 pins (`u_coalescer.tag_units[63][1]`). The first round's leaf clones and port register
+  moves, which the earlier attempt showed to take the clock pins to 2 over 50 ps and the port registers to 41
+  beyond 40 ps, are still held behind `TOP_ECO_SINKS`; the moves alone would not meet 50 ps (worst 72.7 ps).
+- Electrical on T08b: 1,313 pins over the 320 ps edge limit at SS, up to 1.185 ns at `u_slice3/fill_data[478]`,
+  nearly all on the fill bus. The second round's slew repair put 1,054 buffers into the row under the slices and
+  overflowed global routing there, so it is held behind `TOP_ECO_SLEW`; sizing the fill bus's drivers, or room in
+  that row, is the way left. The 320 ps limit is the cells' own; the slice's sign-off assumed a BUFx4 drive, so
+  about 90 ps of the first cell's delay behind a 320 ps edge is outside the view, and flat timing decides.
+- Top drop on T08b: VDD 2.75% and VSS 2.70% at the top against its 1.6% share, in the coalescer's SRAM banks
+  below M7; VDD at 2.75% also misses the specification's 2.4% at peak on its own. The cure is M5 and M6 straps over
+  the banks in the floorplan's grid (a new grid and route). The mesh sits at the deck's maximum width and minimum
+  spacing on M8 and M9 and has not been through DRC.
+- Flat timing on T08b with the slice of S07 (`make flat-timing`): func SS setup -177.3 ps on 32 endpoints, all on
+  the fill bus into the slices (`u_rd_port.fill_data[468]` to `u_slice3/u_fill_queue.line_data[468]`): a BUFx16f
+  drives 87.5 fF of wire to the slice pin, and the HB4xp67 hold cell inside the slice takes 831 ps behind that
+  edge. The fill bus slew repair is the cure. func_off SS -1.6 ps on 1 endpoint; shift at SS and every mode at FF
+  pass (T07: -136.7 ps, and hold -14.9 ps at FF).
 - The outline is 1.80:1 against about 2:1 (design review S3); a strip of about 70 um has not been tried.
 - `get_lib_cells -quiet` in the top's constraints (design review S5) and `rst_n` through seven cells to a register
   (S6) wait for the next change that synthesizes the top again. The top's synthesis would then also take `-nofsm`,
   so that the rtl check needs no [[retimed]] entry.
-- A review of the ECO rounds found, besides what is fixed: `make slvt-check` reads the placed top, before the tree
-  and the ECO's threshold swaps; the port register moves leave 41 registers beyond 40 ps (the 34
-  `u_wr_port.address_out` registers have no sink net within 30 um); nothing in the rounds re-pads the top's
-  register groups after the H change; and `bump-sources-check` compares the toml with the generator, not with the
-  drawn mesh.
+- Found by review of the ECO rounds and not done: nothing re-pads the top's register groups after the H change;
+  `bump-sources-check` compares the toml with the generator, not with the drawn mesh; the 34
+  `u_wr_port.address_out` registers have no sink net within 30 um for a move.
 - The slice's stages before the ECO were built with an earlier `scripts/scan_stitch.tcl`. The stitch of the current
   script gives the same chains on the slice (the final netlist flushes with its chain list), but a rebuild of the
   slice from this commit was not run, and `make signoff` has not run from a clean checkout; `make handoff` was not
-  run on T07.
+  run on the top.
 - Mutants at the slice level pass only with the slice's own bench, which does not count at a release (73.3% by the
   top's bench alone); the survivors are in the arbiter's replay path, which the top never drives.
+- A whole sign-off run of the top with `--record`; until then `runs/signoff.csv` has no top row.
 - Every item that a whole sign-off run is expected to fail is listed in `signoff/pending`.
 
 ## Repository
@@ -172,6 +173,9 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | `make slice-place`, `make top-place` | Synthesis, floorplan and placement of each level |
 | `make slice-final`, `make slice-eco` | The slice to GDS, and the three ECO rounds on the routed database |
 | `make top-scan`, `make top-cts`, `make top-route`, `make top-final` | The top's later stages, each from the one before |
+| `make top-eco` | The top's two ECO rounds on the routed database (clock repeaters, then timing repair and the M8/M9 mesh) |
+| `make top-eco-drc` | The router stage on the second round's result: its marked nets routed again, no cell changed |
+| `make top-picture` | The routed picture `runs/txp_top_routed.png` from the final DEF |
 | `make scan-top` | Scan shift simulation of all 20 chains, with the slice netlists inside the top |
 | `make fourstate` | Icarus power-off and reset simulations |
 | `make signoff` | Both levels from their sources, the sign-off command at each level, and the project's own scripts |
