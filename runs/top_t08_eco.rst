@@ -90,13 +90,16 @@ clocks                                      port registers 94.5 ps from the mean
                                             on 37 pins (T07's, the sink edits being held)
 electrical                                  1,313 pins over at SS, 1,084 at TT, 982 at FF (the fill bus)
 ir                                          VDD 2.75%, VSS 2.70%, VDD_SW passes (the mesh; estimates)
-routing                                     fails: 177 markers on the second round's nets, 52 of them shorts
+routing                                     fails: 229 markers on the second round's nets, 52 of them shorts
 frozen                                      passes against T07 (logic, pins, outline)
 lock, size, placement, design, grid,        pass
 macros, power, parasitics, corners, sdc,
 levels, gatesim, equiv, rtl, structure,
 crossings
-drc, lvs                                    not run on T08b
+lvs                                         fails: 41 shorts, on the second round's nets
+drc                                         fails on 194 of 966 windows: 22 markers in 6 rules (M4.AUX.3 6,
+                                            M4.S.1 6, M4.S.2 2, V4.S 1, V5.S 6, V6.S 1), in the strip;
+                                            none on M8 or M9
 ==========================================  ======================================================================
 
 ``make ir-sum`` on T08b and S07: VDD_SW 1.85% and VSS 2.06% at the slice pins against 2.4% (pass).
@@ -106,7 +109,11 @@ first version left the wires in place and let the router work on every marker: 1
 0th iteration and as many after the 1st, and the 2nd stopped with DRT-1231 on
 ``u_rd_port.queue[0][26]$_DFFE_PP_/SI``, where an earlier attempt of the first round had stopped in its 2nd
 iteration too. The stage now destroys the wires of the 81 nets that the second round left marked and routes them
-again in two iterations; that run had not finished when this record was written.
+again in two iterations (run T08c): the router had 2,021 markers after its 0th iteration and 1,145 after its 1st
+(934 on nets left alone, 211 on the 81 nets: 37 Short, 113 Recheck, 24 Metal Spacing, 22 end-of-line keep-out, 12
+cut spacing, 3 end-of-line spacing), and sign-off's routing check (``--only routing`` with a copy of the
+configuration that names T08c) counts 188 rule markers, 46 of them shorts, against T08b's 229 and 52. The netlist
+is T08b's, and the flow's final report reads the same slack (setup +1.7 ps, hold +6.1 ps).
 
 In an earlier attempt of the first round, with the leaf clones and the port register moves enabled, 13 clones took
 51 far register pins and left 2 clock pins over 50 ps at SS (both slice clock gate pins, which the H feeds), and 93
@@ -172,5 +179,5 @@ was not committed.
 6 Not checked
 =============
 
-DRC and LVS of T08a and T08b (the mesh sits at the deck's 2.0 um maximum width and 1.0 um spacing on M8 and M9 and
-has not been through DRC), and any result of the router stage on T08b.
+DRC and LVS of T08a and of T08c, DRC of T08b outside the 194 windows that the command sampled, and sign-off's
+timing checks on T08c.

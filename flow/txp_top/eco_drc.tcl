@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The second round (eco.tcl) routes its changed nets in two router
-# iterations, which left markers on some of its own nets (177 rule markers at
+# iterations, which left markers on some of its own nets (229 rule markers at
 # sign-off in run T08b, 52 of them shorts). This stage changes no cell and no
 # net: in a session of its own it destroys the wires of the nets that the
 # round wrote beside its report (TOP_ECO_PRIOR_NETS) and routes them again,

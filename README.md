@@ -65,8 +65,8 @@ cuts out of its net's wire.
 
 On T08b the sign-off command ran in parts (`--only`), so the run is not whole and records no figures. Lock, size,
 placement, design, grid, frozen (against T07: logic, pins and outline kept), macros, power, parasitics, corners,
-sdc, levels, gatesim, equiv, rtl, structure and crossings pass. Slack, clocks, electrical and ir are open, routing
-fails, and drc and lvs were not run on T08b, as listed in `signoff/pending` and below. goals reads no bench figure
+sdc, levels, gatesim, equiv, rtl, structure and crossings pass. Slack, clocks, electrical and ir are open, and
+routing, lvs and drc fail on the shorts and spacing that the second round's router left, as listed in `signoff/pending` and below. goals reads no bench figure
 in a run in parts.
 
 Closed:
@@ -91,20 +91,27 @@ Closed:
 - The four-state power-off and reset simulations, the UPF, the SLVT share script (now on the final layouts), the
   floorplan check and the ECO layout check, each seen to fail on a bad input.
 - Every stage, the ECO rounds included, is redone when the content of its inputs changes.
+- `make handoff` on T08b and S07: GDS, LEF, Liberty of three corners (one session a corner), netlist, SPEF, SDC
+  and UPF of both levels (HANDOFF PASS at both).
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
   placement, the early runs, the floorplan check and the four-state simulations. It passed on a clean clone of
   9d74f9b with an empty HOME (20 minutes at 2 threads a job).
 
 Open:
-- Routing on T08b: sign-off's routing check counts 177 rule markers on nets that the second round routed again
-  (52 shorts, 27 of them on M2; cut spacing on V3 to V6, end-of-line and spacing on M2 to M6), which the round's two
-  router iterations left. A further router stage (`make top-eco-drc`, `flow/txp_top/eco_drc.tcl`), which changes
-  no cell and routes the 81 nets that the round left marked again, was started on T08b and had not finished at this
-  landing. Its first version, which left the wires in place, cleared 124 of 1,190 router markers in its 0th
-  iteration, none in its 1st, and stopped in its 2nd with DRT-1231 on `u_rd_port.queue[0][26]$_DFFE_PP_/SI`. DRC
-  and LVS were not run on T08b (T07 passed both). The router's own
-  check also reads about 900 markers on nets that no round touched (M1 and M2 spacing of pin vias to the rails,
-  present in T07 with no edit); sign-off's routing check does not count them and passed T07.
+- Routing on T08b: sign-off's routing check counts 229 rule markers (52 shorts; cut spacing on V3 to V6,
+  end-of-line and spacing on M2 to M6) on nets that the second round routed again, which its two router
+  iterations left, and LVS on T08b finds 41 shorts among them (`VSS` to `clock_h_west_repeater_out`, `_07829_` to
+  `net10603` and 39 more). DRC on T08b, on 194 of the die's 966 windows
+  as the command samples them, fails 6 rules with 22 markers, all in the strip on M4 and V4 to V6 (M4 bend,
+  spacing and cut spacing); the V4, V6 and M4.S.2 markers stand where the routing check marks the round's nets; M8 and M9, with the mesh, raise none there. The router stage `make top-eco-drc` (`flow/txp_top/eco_drc.tcl`, run T08c) changes no
+  cell and routes the 81 nets that the round left marked again: its result has the same netlist and 188 markers,
+  46 of them shorts, so it is not yet the sign-off input. Its first version, which left the wires in place,
+  cleared 124 of 1,190 router markers in its 0th iteration, none in its 1st, and stopped in its 2nd with DRT-1231
+  on `u_rd_port.queue[0][26]$_DFFE_PP_/SI`, whose net `net15462` starts at the pin with M2 pieces of 21 and 87 nm
+  at zero extension; routing that net again, so that the router can run more iterations, has not been tried. The
+  router's own check also reads about 900 markers on nets that no
+  round touched (M1 and M2 spacing of pin vias to the rails, present in T07 with no edit); sign-off's routing check
+  does not count them and passed T07.
 - Top setup: -10.1 ps in func at SS on 2 endpoints (`scan_in[17]` to `u_slice3/scan_in[1]`) and -1.2 ps in func_off
   (`m_axi_arready` to the clock gate `_72785_/ENA`).
 - Clocks on T08b: port registers up to 94.5 ps from their mean at SS against 50 ps (`u_wr_port.live`), clock pin
@@ -119,7 +126,7 @@ Open:
 - Top drop on T08b: VDD 2.75% and VSS 2.70% at the top against its 1.6% share, in the coalescer's SRAM banks
   below M7; VDD at 2.75% also misses the specification's 2.4% at peak on its own. The cure is M5 and M6 straps over
   the banks in the floorplan's grid (a new grid and route). The mesh sits at the deck's maximum width and minimum
-  spacing on M8 and M9 and has not been through DRC.
+  spacing on M8 and M9; DRC of T08b raised no M8 or M9 marker in the windows it sampled.
 - Flat timing on T08b with the slice of S07 (`make flat-timing`): func SS setup -177.3 ps on 32 endpoints, all on
   the fill bus into the slices (`u_rd_port.fill_data[468]` to `u_slice3/u_fill_queue.line_data[468]`): a BUFx16f
   drives 87.5 fF of wire to the slice pin, and the HB4xp67 hold cell inside the slice takes 831 ps behind that
@@ -134,8 +141,7 @@ Open:
   `u_wr_port.address_out` registers have no sink net within 30 um for a move.
 - The slice's stages before the ECO were built with an earlier `scripts/scan_stitch.tcl`. The stitch of the current
   script gives the same chains on the slice (the final netlist flushes with its chain list), but a rebuild of the
-  slice from this commit was not run, and `make signoff` has not run from a clean checkout; `make handoff` was not
-  run on the top.
+  slice from this commit was not run, and `make signoff` has not run from a clean checkout.
 - Mutants at the slice level pass only with the slice's own bench, which does not count at a release (73.3% by the
   top's bench alone); the survivors are in the arbiter's replay path, which the top never drives.
 - A whole sign-off run of the top with `--record`; until then `runs/signoff.csv` has no top row.
