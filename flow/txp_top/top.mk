@@ -185,7 +185,8 @@ eco_folders             = $(foreach kind,results logs reports,$(TOP_WORK)/$(kind
 # layout, which sign-off, flat timing, scan and the hand-off read.
 TOP_REROUTE_RESULTS    := $(TOP_WORK)/results/asap7/txp_top/reroute
 TOP_ECO_VT_RESULTS     := $(TOP_WORK)/results/asap7/txp_top/eco_vt
-TOP_FINAL_RESULTS      := $(TOP_ECO_VT_RESULTS)
+TOP_ECO_REPAIR_RESULTS := $(TOP_WORK)/results/asap7/txp_top/eco_repair
+TOP_FINAL_RESULTS      := $(TOP_ECO_REPAIR_RESULTS)
 
 .PHONY: top-eco
 top-eco: $(TOP_WORK)/eco.done
@@ -310,6 +311,32 @@ $(TOP_WORK)/eco_vt.done: $(TOP_WORK)/reroute.done $(TOP_WORK)/eco_vt.digest
 	$(TOP_ECO_VT) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(TOP_ECO_VT) do-6_report
 	$(TOP_ECO_VT) do-gds
+	touch $@
+
+# Hold cells, slew and setup repair and the port registers' clock pins on the
+# threshold stage's result, in a variant of their own (eco_repair.tcl), with
+# only the changed nets routed again: the top's final layout.
+# TOP_ECO_REPAIR_THREADS pins the router's thread count, so that a run
+# repeats.
+TOP_ECO_REPAIR_THREADS ?= 8
+TOP_ECO_REPAIR          = $(TOP) FLOW_VARIANT=eco_repair NUM_CORES=$(TOP_ECO_REPAIR_THREADS)
+
+.PHONY: top-eco-repair
+top-eco-repair: $(TOP_WORK)/eco_repair.done
+
+$(TOP_WORK)/eco_repair.digest: FORCE
+	$(call digest,$(addprefix $(PROJECT)/flow/txp_top/,eco_repair.tcl clock_measure.tcl port_clock.tcl eco_route.tcl) \
+	  $(PROJECT)/constraints/txp_top.sdc,$(TOP_CONFIG),Finishing)
+
+$(TOP_WORK)/eco_repair.done: $(TOP_WORK)/eco_vt.done $(TOP_WORK)/eco_repair.digest
+	rm -rf $(call eco_folders,eco_repair)
+	mkdir -p $(call eco_folders,eco_repair)
+	for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_ECO_REPAIR_RESULTS)/; done
+	for suffix in odb spef; do cp $(TOP_ECO_VT_RESULTS)/6_final.$$suffix $(TOP_ECO_REPAIR_RESULTS)/6_eco_repair_in.$$suffix; done
+	cp $(TOP_ECO_VT_RESULTS)/6_1_fill.sdc $(TOP_ECO_REPAIR_RESULTS)/6_eco_repair_in.sdc
+	$(TOP_ECO_REPAIR) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair
+	$(TOP_ECO_REPAIR) do-6_report
+	$(TOP_ECO_REPAIR) do-gds
 	touch $@
 
 # ============================================================================
