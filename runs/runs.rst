@@ -11,7 +11,8 @@ report, review finding or failing test that calls for it, and CI runs the covera
 
 Every run that decided something is listed in the following table with its record. Timing is at SS with scan flops,
 clock gates, 5% derates and 30 ps setup uncertainty in; before the clock tree the clocks are ideal and parasitics
-are estimated from placement. Area is the standard cell area without macros.
+are estimated from placement. Area is the standard cell area without macros. T13's timing is the repair session's
+estimate before legalization (est., e.), and its DRC figure is the router's count after its 1st iteration.
 
 =========  =======  ==============  =========  ===========  ========  ========  =====  ==========  =====================
 Run        Level    Stage reached   WNS (ps)   TNS (ps)     Hold      Overflow  DRC    Area (um2)  Record
@@ -40,5 +41,6 @@ T09        top      sign-off parts  -152.8     -6,683.0     +6.2      0         
 T10        top      sign-off        -82.7      -240.8       +6.2      0         0      10,353      top_t09_reroute
 T11        top      detailed route  -63.6      -1,051.9     -32.2     0         96     n/a         top_t11_eco_place
 T12        top      sign-off        -30.2      -50.6        -23.8     0         0      10,843      top_t11_eco_place
+T13        top      detailed route  +2.0 est.  0 est.       -14.7 e.  n/a       1,880  n/a         top_t13_eco_repair
 B01        bench    RTL             n/a        n/a          n/a       n/a       n/a    n/a         bench_b01_tile_rate
 =========  =======  ==============  =========  ===========  ========  ========  =====  ==========  =====================

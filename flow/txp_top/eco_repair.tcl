@@ -2,7 +2,7 @@
 # eco_repair.tcl  Hold, slew, setup and port clock repair, routed top
 # ============================================================================
 
-# The last ECO round, on the extraction of the threshold stage (eco_vt.tcl).
+# A repair round on the extraction of the threshold stage (eco_vt.tcl).
 # Run T12 left hold at FF -23.8 ps on 214 endpoints, 46 pins over the slices'
 # 320 ps edge limit at SS, setup -30.2 ps on two scan inputs into slice 3 and
 # port registers up to 121.1 ps from their mean clock arrival. New cells are
@@ -135,7 +135,9 @@ report_step "slew repaired"
 # inputs are therefore repaired 100 ps tighter than the constraints hold
 # them, in this session only.
 # Buffer removal is skipped, since the incremental global route lost a net
-# that it merged (GRT-0013).
+# that it merged (GRT-0013). Pin swaps and clones are skipped in both
+# repairs, since they change a net's pins on a cell that neither moves nor
+# changes, which the router's list of changed nets would miss.
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max [expr { $port_budget + 100 }] $scan_inputs
 
@@ -196,7 +198,7 @@ dict for {name line} $long_nets {
   }
 }
 utl::info FLW 1006 "ECO: $repeaters repeaters on [dict size $long_nets] scan input nets."
-repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 set_input_delay {*}$outside -max $port_budget $scan_inputs
 report_step "setup repaired"
 
@@ -206,7 +208,7 @@ report_step "setup repaired"
 set hold_margin [expr { [info exists ::env(TOP_ECO_REPAIR_HOLD_MARGIN)] ? $::env(TOP_ECO_REPAIR_HOLD_MARGIN) : 10 }]
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
 set_dont_use $hold_cells
 report_step "hold repaired"
 
@@ -214,24 +216,56 @@ report_step "hold repaired"
 # Legalization
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells move, with a site of padding on each side, since
-# a new cell abutting an old one left the old one's SE pin without an access
-# point for the detailed router (DRT-1231).
+# A cell that only changed threshold keeps its outline and pins, so it stays
+# in place and keeps its wires, and the router takes it as unchanged. Only new
+# and resized cells move, and new ones get a site of padding on each side,
+# since a new cell abutting an old one left the old one's SE pin without an
+# access point for the detailed router (DRT-1231).
+proc pin_shapes { master } {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+set db [ord::get_db]
 set locked {}
 set moving {}
+set padded {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $::layout_before $name] &&
-       [lindex [dict get $::layout_before $name] 0] eq [[$inst getMaster] getName] &&
-       [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-    lappend moving $name
+  if { [$inst getPlacementStatus] ne "PLACED" } {
+    continue
   }
+  if { ![dict exists $::layout_before $name] } {
+    lappend moving $name
+    lappend padded $name
+    continue
+  }
+  lassign [dict get $::layout_before $name] old_master old_location
+  set master [$inst getMaster]
+  if { $old_master ne [$master getName] } {
+    set old [$db findMaster $old_master]
+    if { [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight] ||
+         [pin_shapes $old] ne [pin_shapes $master] } {
+      lappend moving $name
+      continue
+    }
+    dict set ::layout_before $name [list [$master getName] $old_location]
+    incr swapped
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
-utl::info FLW 1005 "ECO: [llength $moving] new or resized cells to legalize."
-set cells [get_cells -quiet $moving]
+utl::info FLW 1005 "ECO: [llength $moving] new or resized cells to legalize, $swapped threshold swaps kept in place."
+set cells [get_cells -quiet $padded]
 if { [llength $cells] } {
   set_placement_padding -instances $cells -left 1 -right 1
 }
@@ -241,6 +275,16 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+
+# The moved cells' nets are estimated again before the figures.
+foreach name $moving {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+  }
+}
 
 report_step "legalized"
 port_skew "legalized"

@@ -182,11 +182,14 @@ eco_folders             = $(foreach kind,results logs reports,$(TOP_WORK)/$(kind
 
 # The second round's netlist, routed again as a whole (reroute.tcl), with
 # threshold swaps that keep the layout (eco_vt.tcl), is the top's final
-# layout, which sign-off, flat timing, scan and the hand-off read.
+# layout, which sign-off, flat timing, scan and the hand-off read. The repair
+# stage after it (eco_repair.tcl) routes only its changed nets. In run T13
+# its router left 1,880 markers after its 1st iteration and stopped in its
+# 2nd (DRT-1231), so the stage is not part of the final layout.
 TOP_REROUTE_RESULTS    := $(TOP_WORK)/results/asap7/txp_top/reroute
 TOP_ECO_VT_RESULTS     := $(TOP_WORK)/results/asap7/txp_top/eco_vt
 TOP_ECO_REPAIR_RESULTS := $(TOP_WORK)/results/asap7/txp_top/eco_repair
-TOP_FINAL_RESULTS      := $(TOP_ECO_REPAIR_RESULTS)
+TOP_FINAL_RESULTS      := $(TOP_ECO_VT_RESULTS)
 
 .PHONY: top-eco
 top-eco: $(TOP_WORK)/eco.done
@@ -315,9 +318,8 @@ $(TOP_WORK)/eco_vt.done: $(TOP_WORK)/reroute.done $(TOP_WORK)/eco_vt.digest
 
 # Hold cells, slew and setup repair and the port registers' clock pins on the
 # threshold stage's result, in a variant of their own (eco_repair.tcl), with
-# only the changed nets routed again: the top's final layout.
-# TOP_ECO_REPAIR_THREADS pins the router's thread count, so that a run
-# repeats.
+# only the changed nets routed again. The router runs three iterations (0 to
+# 2). TOP_ECO_REPAIR_THREADS pins its thread count, so that a run repeats.
 TOP_ECO_REPAIR_THREADS ?= 8
 TOP_ECO_REPAIR          = $(TOP) FLOW_VARIANT=eco_repair NUM_CORES=$(TOP_ECO_REPAIR_THREADS)
 
@@ -334,7 +336,8 @@ $(TOP_WORK)/eco_repair.done: $(TOP_WORK)/eco_vt.done $(TOP_WORK)/eco_repair.dige
 	for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_ECO_REPAIR_RESULTS)/; done
 	for suffix in odb spef; do cp $(TOP_ECO_VT_RESULTS)/6_final.$$suffix $(TOP_ECO_REPAIR_RESULTS)/6_eco_repair_in.$$suffix; done
 	cp $(TOP_ECO_VT_RESULTS)/6_1_fill.sdc $(TOP_ECO_REPAIR_RESULTS)/6_eco_repair_in.sdc
-	$(TOP_ECO_REPAIR) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair
+	$(TOP_ECO_REPAIR) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair \
+	  TOP_ECO_DRT_END_ITER=2
 	$(TOP_ECO_REPAIR) do-6_report
 	$(TOP_ECO_REPAIR) do-gds
 	touch $@

@@ -44,7 +44,8 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 
 Leonid-TXP is not signed off: the slice is, the top is not. The slice figures above come from commit 084f2ef
 (run S07). The top's figures come from runs T11 and T12, made with the flow of commit ff3b06b and judged with the
-configuration of this landing; the other rows come from the runs and commits that they name. `runs/runs.rst` lists
+configuration of this landing, and T13's session figures from the repair stage of this landing; the other rows
+come from the runs and commits that they name. `runs/runs.rst` lists
 every run. The RTL is frozen at 264c669.
 
 The slice ends in three ECO rounds on its routed database (`make slice-eco`): a repair on the extracted parasitics
@@ -74,6 +75,15 @@ crossings, frozen (against T07: logic, pins and outline kept), coverage, bench, 
 LVS, exceptions, constrained, sdc, gatesim, ir, routing, rtl, mutants, DRC (258 rules on the windows that the
 command samples), levels and goals pass. Slack, clocks and electrical are open, as listed in `signoff/pending` and
 below. The run wrote the top's figures to `runs/signoff.csv`, so its record check had nothing to compare.
+
+A repair stage on T12's routed database (`make top-eco-repair`, run T13, `runs/top_t13_eco_repair.rst`) gives the
+late port registers new leaves from earlier nets of their own tree, repairs slew, puts repeaters on the scan
+inputs' long wires and repairs setup and hold, then routes only the changed nets. In its session, on T12's
+extraction, it took the port register skew from 121.1 to 38.7 ps at SS, setup from -29.8 to +2.0 ps, hold from
+-23.8 to -14.7 ps and the slew misses from 46 to 0. The detailed router on its 3,165 nets read 11,895 markers after
+its 0th iteration and 1,880 after its 1st, and stopped in its 2nd on a pin without an access point (DRT-1231), so
+the stage wrote no database and T12 stays the final layout. None of T13's figures has been confirmed by an
+extraction or a sign-off run.
 
 Closed:
 - The specification, interface, integration notes and design review in `doc/`, with the findings of the plan's
@@ -105,8 +115,8 @@ Closed:
   and UPF of both levels (HANDOFF PASS at both).
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
   placement, the early runs, the floorplan check and the four-state simulations. It passed on a clean clone of
-  c11fb38 with an empty HOME (37 minutes at one thread a job); later commits change the top's ECO stages, which CI
-  does not run, and records and documents.
+  f1e64fc with an empty HOME (40 minutes at one thread a job); later commits change the top's repair stage, which
+  CI does not run, and records and documents.
 
 Open:
 - Top setup on T12: -30.2 ps in func at SS on 2 endpoints, from `scan_in[17]` and `scan_in[16]` at the west edge
@@ -114,11 +124,25 @@ Open:
 - Top hold on T12: -23.8 ps at FF on 214 endpoints in every mode (`u_rd_port.beat_data[0][185]` to
   `u_rd_port.fill_data[185]`, and scan paths in the coalescer). The whole reroute after the placement ECO's hold
   repair on global route parasitics left -30.0 ps, and the threshold stage's hold passes took it to -23.8 ps; the
-  rest runs through RVT cells and needs hold cells, so new wires.
+  rest runs through RVT cells and needs hold cells, so new wires. The repair stage's hold cells (T13) left -14.7 ps
+  in its session on 31 endpoints of `u_coalescer.return_address`, whose setup slack of 1 to 118 ps leaves no room,
+  and were not routed.
 - Clocks on T12: port registers up to 121.1 ps from their mean at SS against 50 ps (`u_wr_port.address_out[28]`,
-  78 of 2,363 over), worse than T10's 77.9 ps. The write port's address registers have no nearer leaf to move to,
-  and the bank straps taking clock tracks over the bank rows are the likely cause of the later clock, which was
-  not isolated.
+  78 of 2,363 over), worse than T10's 77.9 ps. Their branch of the register tap tree crosses the bank rows, and
+  its nets grew by 24 to 37 um after the bank straps (`clknet_3_4_0` from 90.5 to 120.4 um for a 46 um span), so
+  the whole east strip is late and no nearer leaf is earlier. The repair stage's earlier taps (T13) read 38.7 ps in
+  its session and were not routed.
+- The H's east arm reaches slices 2 and 3 about 27 ps after the west arm reaches slices 0 and 1, since the east
+  branch of `clock_h_center_out` runs 161.3 um for a 103.2 um span on the guides of T11's global route, and the
+  coalescer banks' clock pins reach 669 ps at SS behind a BUFx8 at the flops' depth. A balance tried in the repair
+  stage's session cost 30 ps of setup on the scan inputs into slice 3 and was not used.
+- The repair stage's router does not finish an ECO of about 700 cells on the routed top (T13, as T08b before it),
+  so its edits have to move into the placement ECO before the whole reroute. A review of the stage found weaknesses
+  that remain (`runs/top_t13_eco_repair.rst`, section 5): the tapped clock nets keep an extraction without their
+  new loads, a late register clocked straight from a clock gate would stop it, and its knobs are not in its digest.
+- The port skew procedures of the top's earlier ECO stages (`eco_clock.tcl`, `eco.tcl`, `eco_place.tcl`) take the
+  mean over the port registers only, which read 131.5 ps on T12 against sign-off's 121.1 ps; only
+  `clock_measure.tcl` takes sign-off's mean over every register clock pin.
 - Electrical on T12: 46 pins over the 320 ps edge limit at SS (up to 443 ps at `u_slice2/fill_data[189]`), 12 at
   TT and 7 at FF (T10: 1,309 at SS), on the fill bus's last repeater segments and 16 high fanout pins in
   `u_coalescer.tag_rows`, which the placement ECO's repair did not see on its global route's estimate.
@@ -144,8 +168,10 @@ Open:
   The clock arrival and port register procedures are written out in each of the three top ECO scripts.
 - The slice's stages before the ECO were built with an earlier `scripts/scan_stitch.tcl`. The stitch of the current
   script gives the same chains on the slice (the final netlist flushes with its chain list), but a rebuild of the
-  slice from this commit was not run, and `make signoff` has not run from a clean checkout: the top's chain from
-  synthesis through the ECO stages, the two full routes and the reroute takes longer than one session.
+  slice from this commit was not run (a build of the slice from a clean clone was started and stopped at its
+  detailed route, since its 14.5 GB router and the top's 30 GB router could not share the memory), and
+  `make signoff` has not run from a clean checkout: the top's chain from synthesis through the ECO stages, the two
+  full routes and the reroute takes longer than one session.
 - Mutants at the slice level pass only with the slice's own bench, which does not count at a release (73.3% by the
   top's bench alone); the survivors are in the arbiter's replay path, which the top never drives.
 - Every item that the whole sign-off run leaves open is listed in `signoff/pending`.
@@ -187,6 +213,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | `make top-eco-place` | Repeater chains on the long nets, port register moves, leaf clones and the coalescer banks' straps on the second round's netlist, repaired at global route |
 | `make top-reroute` | The placement ECO's netlist routed as a whole: fresh global route and detailed route |
 | `make top-eco-vt` | Threshold swaps for setup and hold on the rerouted top, which keep every cell's layout, and the bank via clearance; the final top |
+| `make top-eco-repair` | Earlier clock taps for late port registers, slew repair, scan input repeaters, setup and hold repair on the threshold stage's result, with only the changed nets routed again (run T13, whose router did not converge, so not the final top) |
 | `make top-picture` | The routed picture `runs/txp_top_routed.png` from the final DEF |
 | `make scan-top` | Scan shift simulation of all 20 chains, with the slice netlists inside the top |
 | `make fourstate` | Icarus power-off and reset simulations |
