@@ -40,7 +40,7 @@ section = awk -v want='$(2)' 'rule && /^\# [A-Z]/ { on = index(" " want " ", " "
 
 define digest
 	@mkdir -p $(@D)
-	@{ cat $(1); $(call section,$(2),$(3)); } | sha1sum >$@.new
+	@{ cat $(1); $(call section,$(2),$(3)); $(if $(4),echo '$(4)';) } | sha1sum >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 

@@ -136,15 +136,18 @@ cells therefore belong in the placement ECO before the whole reroute.
 5 Weaknesses
 ============
 
-A review of the stage found the following, which were not fixed, since the stage is not part of the final layout.
+A review of the stage found the following. The first two remain open.
 
 - A tapped clock net keeps its extraction, which has no node for the new load up to 25 um away, so the tap and the
   net's other sinks read early in the session, and the leaf nets that moved registers left read late. The port
   skew of 38.7 ps is therefore an estimate that no extraction has confirmed.
-- A late port register clocked straight from a clock gate would stop ``port_clock.tcl`` (no such register is on a
-  port path in T12).
-- The stage's hold margin, router iterations and thread count are not in its digest.
 - The session finds 2,362 port registers, sign-off 2,363.
+- A late port register clocked straight from a clock gate would have stopped ``port_clock.tcl`` (no such register
+  is on a port path in T12). It is now skipped, and a clock root without taps is passed over. This change came
+  after T13 and has not run.
+- The stage's hold margin, router iterations and thread count were not in its digest. They are now
+  (``TOP_ECO_REPAIR_HOLD``, ``TOP_ECO_REPAIR_ITER`` and ``TOP_ECO_REPAIR_THREADS`` in ``flow/txp_top/top.mk``), at
+  T13's values.
 
 6 Not Run
 =========

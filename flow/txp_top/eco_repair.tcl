@@ -205,7 +205,7 @@ report_step "setup repaired"
 # The flow's mode leaves scan_en free, so the shift paths are repaired with
 # the functional ones. The margin covers the new wires, which are estimated
 # here from their global routes.
-set hold_margin [expr { [info exists ::env(TOP_ECO_REPAIR_HOLD_MARGIN)] ? $::env(TOP_ECO_REPAIR_HOLD_MARGIN) : 10 }]
+set hold_margin $::env(TOP_ECO_REPAIR_HOLD_MARGIN)
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning

@@ -195,6 +195,11 @@ foreach pair $offsets {
   if { [$inst isDoNotTouch] || [$net isDoNotTouch] || [$net getFirstOutput] eq "NULL" } {
     continue
   }
+
+  # A register clocked straight from a clock gate has no leaf buffer to move.
+  if { ![regexp {^BUF} [[[[$net getFirstOutput] getInst] getMaster] getName]] } {
+    continue
+  }
   set slack [capture_slack $inst]
   dict set slack_before [$inst getName] $slack
   set target [expr { min($mean + $port_limit, max($mean + $port_aim, $mean + $offset - max(0.0, $slack - $setup_keep))) }]
@@ -275,6 +280,9 @@ foreach inst [$block getInsts] {
 proc find_tap { root x y target } {
   set best ""
   set reach [expr { $::tap_reach * $::dbu }]
+  if { ![dict exists $::taps $root] } {
+    return {}
+  }
   foreach candidate [dict get $::taps $root] {
     lassign $candidate net weak
     set used [expr { [dict exists $::tapped [$net getName]] ? [dict get $::tapped [$net getName]] : 0 }]

@@ -318,9 +318,14 @@ $(TOP_WORK)/eco_vt.done: $(TOP_WORK)/reroute.done $(TOP_WORK)/eco_vt.digest
 
 # Hold cells, slew and setup repair and the port registers' clock pins on the
 # threshold stage's result, in a variant of their own (eco_repair.tcl), with
-# only the changed nets routed again. The router runs three iterations (0 to
-# 2). TOP_ECO_REPAIR_THREADS pins its thread count, so that a run repeats.
+# only the changed nets routed again. The router runs iterations 0 to
+# TOP_ECO_REPAIR_ITER, TOP_ECO_REPAIR_THREADS pins its thread count, so that a
+# run repeats, and the hold repair's margin is TOP_ECO_REPAIR_HOLD ps. The
+# three values are part of the stage's digest.
 TOP_ECO_REPAIR_THREADS ?= 8
+TOP_ECO_REPAIR_HOLD    ?= 10
+TOP_ECO_REPAIR_ITER    ?= 2
+TOP_ECO_REPAIR_KNOBS    = threads=$(TOP_ECO_REPAIR_THREADS) hold_margin=$(TOP_ECO_REPAIR_HOLD) end_iter=$(TOP_ECO_REPAIR_ITER)
 TOP_ECO_REPAIR          = $(TOP) FLOW_VARIANT=eco_repair NUM_CORES=$(TOP_ECO_REPAIR_THREADS)
 
 .PHONY: top-eco-repair
@@ -328,7 +333,7 @@ top-eco-repair: $(TOP_WORK)/eco_repair.done
 
 $(TOP_WORK)/eco_repair.digest: FORCE
 	$(call digest,$(addprefix $(PROJECT)/flow/txp_top/,eco_repair.tcl clock_measure.tcl port_clock.tcl eco_route.tcl) \
-	  $(PROJECT)/constraints/txp_top.sdc,$(TOP_CONFIG),Finishing)
+	  $(PROJECT)/constraints/txp_top.sdc,$(TOP_CONFIG),Finishing,$(TOP_ECO_REPAIR_KNOBS))
 
 $(TOP_WORK)/eco_repair.done: $(TOP_WORK)/eco_vt.done $(TOP_WORK)/eco_repair.digest
 	rm -rf $(call eco_folders,eco_repair)
@@ -337,7 +342,7 @@ $(TOP_WORK)/eco_repair.done: $(TOP_WORK)/eco_vt.done $(TOP_WORK)/eco_repair.dige
 	for suffix in odb spef; do cp $(TOP_ECO_VT_RESULTS)/6_final.$$suffix $(TOP_ECO_REPAIR_RESULTS)/6_eco_repair_in.$$suffix; done
 	cp $(TOP_ECO_VT_RESULTS)/6_1_fill.sdc $(TOP_ECO_REPAIR_RESULTS)/6_eco_repair_in.sdc
 	$(TOP_ECO_REPAIR) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair \
-	  TOP_ECO_DRT_END_ITER=2
+	  TOP_ECO_DRT_END_ITER=$(TOP_ECO_REPAIR_ITER) TOP_ECO_REPAIR_HOLD_MARGIN=$(TOP_ECO_REPAIR_HOLD)
 	$(TOP_ECO_REPAIR) do-6_report
 	$(TOP_ECO_REPAIR) do-gds
 	touch $@

@@ -139,7 +139,11 @@ Open:
 - The repair stage's router does not finish an ECO of about 700 cells on the routed top (T13, as T08b before it),
   so its edits have to move into the placement ECO before the whole reroute. A review of the stage found weaknesses
   that remain (`runs/top_t13_eco_repair.rst`, section 5): the tapped clock nets keep an extraction without their
-  new loads, a late register clocked straight from a clock gate would stop it, and its knobs are not in its digest.
+  new loads, so the session's port skew is optimistic, and the session counts one port register fewer than
+  sign-off.
+- The stored digests of the first two ECO rounds (`eco_clock`, `eco`) predate commits bfec6a9 and 0e03d21, which
+  changed `eco_route.tcl` and `eco.tcl`, so a make would redo the top's chain from `eco_clock`. Whether T08a was
+  routed with the committed `eco_route.tcl` was not established.
 - The port skew procedures of the top's earlier ECO stages (`eco_clock.tcl`, `eco.tcl`, `eco_place.tcl`) take the
   mean over the port registers only, which read 131.5 ps on T12 against sign-off's 121.1 ps; only
   `clock_measure.tcl` takes sign-off's mean over every register clock pin.
