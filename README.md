@@ -44,9 +44,8 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 
 Leonid-TXP is not signed off: the slice is, the top is not. The slice figures above come from commit 084f2ef
 (run S07). The top's figures come from runs T11 and T12, made with the flow of commit ff3b06b and judged with the
-configuration of this landing, and T13's session figures from the repair stage of this landing; the other rows
-come from the runs and commits that they name. `runs/runs.rst` lists
-every run. The RTL is frozen at 264c669.
+configuration of this landing, and T13's session figures from the repair stage of commit acb287d. The other rows
+come from the runs and commits that they name, and `runs/runs.rst` lists every run. The RTL is frozen at 264c669.
 
 The slice ends in three ECO rounds on its routed database (`make slice-eco`): a repair on the extracted parasitics
 with a full detailed route, threshold swaps that keep every cell's layout, and (run S07) the sizing of each driver
@@ -115,8 +114,7 @@ Closed:
   and UPF of both levels (HANDOFF PASS at both).
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
   placement, the early runs, the floorplan check and the four-state simulations. It passed on a clean clone of
-  f1e64fc with an empty HOME (40 minutes at one thread a job); later commits change the top's repair stage, which
-  CI does not run, and records and documents.
+  ddefe6d with an empty HOME (37 minutes at one thread a job); the commit after it changes only this file.
 
 Open:
 - Top setup on T12: -30.2 ps in func at SS on 2 endpoints, from `scan_in[17]` and `scan_in[16]` at the west edge
