@@ -6,7 +6,7 @@
 # Run T12 left hold at FF -23.8 ps on 214 endpoints, 46 pins over the slices'
 # 320 ps edge limit at SS, setup -30.2 ps on two scan inputs into slice 3 and
 # port registers up to 121.1 ps from their mean clock arrival. New cells are
-# placed beside the old ones, and only their nets are routed again.
+# placed beside the old ones, and the result is routed again as a whole.
 
 set ::flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -82,8 +82,8 @@ est::estimate_parasitics_cmd detailed_routing ""
 if { ![est::have_estimated_parasitics] } {
   utl::error FLW 1003 "ECO: no parasitics source for repair."
 }
-# The clock edits list the nets whose pins they change in ::rewired, for the
-# router, and their new nets in ::estimated.
+# The clock edits list the nets whose pins they change in ::rewired and
+# their new nets in ::estimated.
 set ::rewired   {}
 set ::estimated {}
 
@@ -217,7 +217,7 @@ report_step "hold repaired"
 # ----------------------------------------------------------------------------
 
 # A cell that only changed threshold keeps its outline and pins, so it stays
-# in place and keeps its wires, and the router takes it as unchanged. Only new
+# in place. Only new
 # and resized cells move, and new ones get a site of padding on each side,
 # since a new cell abutting an old one left the old one's SE pin without an
 # access point for the detailed router (DRT-1231).
@@ -294,17 +294,16 @@ report_checks -path_delay max -group_count 3 -format full_clock_expanded -fields
 report_checks -path_delay min -group_count 3 -format full_clock_expanded -fields {cap slew} -digits 1
 
 # ----------------------------------------------------------------------------
-# Routing and fill
+# Placed result
 # ----------------------------------------------------------------------------
 
+# The router on only the changed nets did not finish this stage's edits in
+# run T13 (11,895 and 1,880 markers after its first two iterations, then
+# DRT-1231 on a pin without an access point), as it did not finish the first
+# ECO rounds' (run T08b). The stage therefore ends at its global route, whose
+# congestion report judges the placement, and the whole top is routed again
+# from it (reroute.tcl, in the repair_route variant).
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/6_eco_repair_congestion.rpt
-source $::flow_dir/eco_route.tcl
-eco_route $::env(REPORTS_DIR)/6_eco_repair_drc.rpt $::layout_before $::rewired
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_eco_repair_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_eco_repair.odb
+file copy -force $::env(RESULTS_DIR)/6_eco_repair_in.sdc $::env(RESULTS_DIR)/6_eco_repair.sdc

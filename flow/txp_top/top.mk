@@ -183,12 +183,14 @@ eco_folders             = $(foreach kind,results logs reports,$(TOP_WORK)/$(kind
 # The second round's netlist, routed again as a whole (reroute.tcl), with
 # threshold swaps that keep the layout (eco_vt.tcl), is the top's final
 # layout, which sign-off, flat timing, scan and the hand-off read. The repair
-# stage after it (eco_repair.tcl) routes only its changed nets. In run T13
-# its router left 1,880 markers after its 1st iteration and stopped in its
-# 2nd (DRT-1231), so the stage is not part of the final layout.
+# stage after it (eco_repair.tcl) is routed again as a whole, since its router
+# on only the changed nets did not converge (run T13), and is not yet part of
+# the final layout.
 TOP_REROUTE_RESULTS    := $(TOP_WORK)/results/asap7/txp_top/reroute
 TOP_ECO_VT_RESULTS     := $(TOP_WORK)/results/asap7/txp_top/eco_vt
 TOP_ECO_REPAIR_RESULTS := $(TOP_WORK)/results/asap7/txp_top/eco_repair
+TOP_REPAIR_ROUTE_RESULTS := $(TOP_WORK)/results/asap7/txp_top/repair_route
+TOP_REPAIR_VT_RESULTS  := $(TOP_WORK)/results/asap7/txp_top/repair_vt
 TOP_FINAL_RESULTS      := $(TOP_ECO_VT_RESULTS)
 
 .PHONY: top-eco
@@ -317,22 +319,20 @@ $(TOP_WORK)/eco_vt.done: $(TOP_WORK)/reroute.done $(TOP_WORK)/eco_vt.digest
 	touch $@
 
 # Hold cells, slew and setup repair and the port registers' clock pins on the
-# threshold stage's result, in a variant of their own (eco_repair.tcl), with
-# only the changed nets routed again. The router runs iterations 0 to
-# TOP_ECO_REPAIR_ITER, TOP_ECO_REPAIR_THREADS pins its thread count, so that a
-# run repeats, and the hold repair's margin is TOP_ECO_REPAIR_HOLD ps. The
-# three values are part of the stage's digest.
+# threshold stage's result, in a variant of their own (eco_repair.tcl), which
+# ends at a global route. TOP_ECO_REPAIR_THREADS pins its thread count, so
+# that a run repeats, and the hold repair's margin is TOP_ECO_REPAIR_HOLD ps;
+# both are part of the stage's digest.
 TOP_ECO_REPAIR_THREADS ?= 8
 TOP_ECO_REPAIR_HOLD    ?= 10
-TOP_ECO_REPAIR_ITER    ?= 2
-TOP_ECO_REPAIR_KNOBS    = threads=$(TOP_ECO_REPAIR_THREADS) hold_margin=$(TOP_ECO_REPAIR_HOLD) end_iter=$(TOP_ECO_REPAIR_ITER)
+TOP_ECO_REPAIR_KNOBS    = threads=$(TOP_ECO_REPAIR_THREADS) hold_margin=$(TOP_ECO_REPAIR_HOLD)
 TOP_ECO_REPAIR          = $(TOP) FLOW_VARIANT=eco_repair NUM_CORES=$(TOP_ECO_REPAIR_THREADS)
 
 .PHONY: top-eco-repair
 top-eco-repair: $(TOP_WORK)/eco_repair.done
 
 $(TOP_WORK)/eco_repair.digest: FORCE
-	$(call digest,$(addprefix $(PROJECT)/flow/txp_top/,eco_repair.tcl clock_measure.tcl port_clock.tcl eco_route.tcl) \
+	$(call digest,$(addprefix $(PROJECT)/flow/txp_top/,eco_repair.tcl clock_measure.tcl port_clock.tcl) \
 	  $(PROJECT)/constraints/txp_top.sdc,$(TOP_CONFIG),Finishing,$(TOP_ECO_REPAIR_KNOBS))
 
 $(TOP_WORK)/eco_repair.done: $(TOP_WORK)/eco_vt.done $(TOP_WORK)/eco_repair.digest
@@ -342,9 +342,45 @@ $(TOP_WORK)/eco_repair.done: $(TOP_WORK)/eco_vt.done $(TOP_WORK)/eco_repair.dige
 	for suffix in odb spef; do cp $(TOP_ECO_VT_RESULTS)/6_final.$$suffix $(TOP_ECO_REPAIR_RESULTS)/6_eco_repair_in.$$suffix; done
 	cp $(TOP_ECO_VT_RESULTS)/6_1_fill.sdc $(TOP_ECO_REPAIR_RESULTS)/6_eco_repair_in.sdc
 	$(TOP_ECO_REPAIR) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair \
-	  TOP_ECO_DRT_END_ITER=$(TOP_ECO_REPAIR_ITER) TOP_ECO_REPAIR_HOLD_MARGIN=$(TOP_ECO_REPAIR_HOLD)
-	$(TOP_ECO_REPAIR) do-6_report
-	$(TOP_ECO_REPAIR) do-gds
+	  TOP_ECO_REPAIR_HOLD_MARGIN=$(TOP_ECO_REPAIR_HOLD)
+	touch $@
+
+# The repair stage's result is routed again as a whole (reroute.tcl) in the
+# repair_route variant, at the reroute's pinned thread count, and its
+# threshold swaps and the bank straps' via clearance are made in the
+# repair_vt variant (eco_vt.tcl), as after the first reroute.
+TOP_REPAIR_ROUTE        = $(TOP) FLOW_VARIANT=repair_route NUM_CORES=$(TOP_REROUTE_THREADS)
+TOP_REPAIR_VT           = $(TOP) FLOW_VARIANT=repair_vt
+
+.PHONY: top-repair-route top-repair-vt
+top-repair-route: $(TOP_WORK)/repair_route.done
+top-repair-vt: $(TOP_WORK)/repair_vt.done
+
+$(TOP_WORK)/repair_route.digest: FORCE
+	$(call digest,$(PROJECT)/flow/txp_top/reroute.tcl $(PROJECT)/flow/common/connect_supplies.tcl,$(TOP_CONFIG),Finishing,threads=$(TOP_REROUTE_THREADS))
+
+$(TOP_WORK)/repair_route.done: $(TOP_WORK)/eco_repair.done $(TOP_WORK)/repair_route.digest
+	rm -rf $(call eco_folders,repair_route)
+	mkdir -p $(call eco_folders,repair_route)
+	for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_REPAIR_ROUTE_RESULTS)/; done
+	cp $(TOP_ECO_REPAIR_RESULTS)/6_eco_repair.odb $(TOP_REPAIR_ROUTE_RESULTS)/6_reroute_in.odb
+	cp $(TOP_ECO_REPAIR_RESULTS)/6_eco_repair.sdc $(TOP_REPAIR_ROUTE_RESULTS)/6_reroute_in.sdc
+	$(TOP_REPAIR_ROUTE) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/reroute.tcl RUN_LOG_NAME_STEM=6_0_reroute
+	$(TOP_REPAIR_ROUTE) do-6_report
+	touch $@
+
+$(TOP_WORK)/repair_vt.digest: FORCE
+	$(call digest,$(addprefix $(PROJECT)/flow/txp_top/,eco_vt.tcl bank_via_clear.tcl) $(PROJECT)/constraints/txp_top.sdc,$(TOP_CONFIG),Finishing)
+
+$(TOP_WORK)/repair_vt.done: $(TOP_WORK)/repair_route.done $(TOP_WORK)/repair_vt.digest
+	rm -rf $(call eco_folders,repair_vt)
+	mkdir -p $(call eco_folders,repair_vt)
+	for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_REPAIR_VT_RESULTS)/; done
+	for suffix in odb spef; do cp $(TOP_REPAIR_ROUTE_RESULTS)/6_final.$$suffix $(TOP_REPAIR_VT_RESULTS)/6_eco_vt_in.$$suffix; done
+	cp $(TOP_REPAIR_ROUTE_RESULTS)/6_1_fill.sdc $(TOP_REPAIR_VT_RESULTS)/6_eco_vt_in.sdc
+	$(TOP_REPAIR_VT) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$(TOP_REPAIR_VT) do-6_report
+	$(TOP_REPAIR_VT) do-gds
 	touch $@
 
 # ============================================================================
