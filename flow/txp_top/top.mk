@@ -180,18 +180,18 @@ TOP_ECO                 = $(TOP) FLOW_VARIANT=eco
 TOP_ECO_RESULTS        := $(TOP_WORK)/results/asap7/txp_top/eco
 eco_folders             = $(foreach kind,results logs reports,$(TOP_WORK)/$(kind)/asap7/txp_top/$(1))
 
-# The second round's netlist, routed again as a whole (reroute.tcl), with
-# threshold swaps that keep the layout (eco_vt.tcl), is the top's final
-# layout, which sign-off, flat timing, scan and the hand-off read. The repair
-# stage after it (eco_repair.tcl) is routed again as a whole, since its router
-# on only the changed nets did not converge (run T13), and is not yet part of
-# the final layout.
+# The second round's netlist is routed again as a whole (reroute.tcl), with
+# threshold swaps that keep the layout (eco_vt.tcl). The repair stage on that
+# result (eco_repair.tcl) is routed again as a whole too, since its router on
+# only the changed nets did not converge (run T13), and its threshold swaps
+# give the top's final layout, which sign-off, flat timing, scan and the
+# hand-off read.
 TOP_REROUTE_RESULTS    := $(TOP_WORK)/results/asap7/txp_top/reroute
 TOP_ECO_VT_RESULTS     := $(TOP_WORK)/results/asap7/txp_top/eco_vt
 TOP_ECO_REPAIR_RESULTS := $(TOP_WORK)/results/asap7/txp_top/eco_repair
 TOP_REPAIR_ROUTE_RESULTS := $(TOP_WORK)/results/asap7/txp_top/repair_route
 TOP_REPAIR_VT_RESULTS  := $(TOP_WORK)/results/asap7/txp_top/repair_vt
-TOP_FINAL_RESULTS      := $(TOP_ECO_VT_RESULTS)
+TOP_FINAL_RESULTS      := $(TOP_REPAIR_VT_RESULTS)
 
 .PHONY: top-eco
 top-eco: $(TOP_WORK)/eco.done

@@ -9,8 +9,8 @@ which is switched off the die while no transform is needed.
 
 ![Routed top level](runs/txp_top_routed.png)
 
-The routed top level of run T12 is shown above with its M9 mesh (drawn by `make top-picture` from the final DEF;
-its congestion map is `runs/top_t12_congestion.png` and its worst path `runs/top_t12_worst_path.png`, the placed
+The routed top level of run T14 is shown above with its M9 mesh (drawn by `make top-picture` from the final DEF;
+its congestion map is `runs/top_t14_congestion.png` and its worst path `runs/top_t14_worst_path.png`, the placed
 top of T06b is in `runs/txp_top_placed.png` and the placed slice in `runs/txp_slice_placed.png`). It has the four slices along the
 north edge, each with its eight transpose-buffer SRAMs in two columns, and the 84 um strip below with the descriptor
 SRAM at the west end and the coalescer's eight SRAMs east of the middle.
@@ -24,16 +24,16 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | clk_core at SS, slice | 1.000 ns, setup slack >= 0 | +4.4 ps, SIGNOFF PASS of the whole slice run | S07, 084f2ef |
-| clk_core at SS, top | 1.000 ns, setup slack >= 0 | whole sign-off run on the final layout: -30.2 ps in func on 2 endpoints (`scan_in[17]` to `u_slice3/scan_in[1]`), met in func_off and shift; T10 -82.7 ps on 36 endpoints | T12, ff3b06b; T10, 37588e5 |
-| Hold at SS and FF | >= 0 | slice +2.5 ps at FF, sign-off; top -23.8 ps at FF on 214 endpoints in every mode, sign-off (T10 +6.2 ps) | S07; T12 |
+| clk_core at SS, top | 1.000 ns, setup slack >= 0 | whole sign-off run on the final layout: -31.5 ps in func on 1 endpoint (`scan_in[16]` to `u_slice3/scan_in[0]`), -1.3 ps in shift on 1 endpoint (`pwr_off_ack` to `drain_return_data[199]`), met in func_off; T12 -30.2 ps on 2 endpoints | T14, 49ed4ed; T12, ff3b06b |
+| Hold at SS and FF | >= 0 | slice +2.5 ps at FF, sign-off; top -7.3 ps at FF on 16 endpoints in every mode, sign-off (T12 -23.8 ps on 214) | S07; T14 |
 | Throughput, 64 x 64 BF16 tile | <= 128 cycles | 128 (row-major, 8 x 4 blocked and swizzled sources) | bench `+test=workload`, 264c669 |
 | Drain read latency | <= 7 cycles | 6 cycles, fixed by design, checked by an RTL assertion | bench, 264c669 |
-| Insertion delay, skew | <= 595 ps, <= 100 ps | flat: insertion up to 668.1 ps at SS (the clock pin of coalescer bank 2) against 595 ps, skew 181.1 ps at SS and 131.1 ps at FF (T10: 619.4, 129.6 and 114.6 ps); port registers 121.1 ps from their mean at sign-off against 50 ps (T10 77.9 ps); register clock pin slew within 60 ps at TT (T10 117.8 ps on 22 pins) | `make clock-flat` and sign-off, T12 |
-| SLVT share | <= 32% of cells | 8.0% over the block's final layouts (top 3.5%, slice 10.2%) | `make slvt-check`, T12 and S07 |
+| Insertion delay, skew | <= 595 ps, <= 100 ps | flat: insertion up to 691.8 ps at SS (`u_coalescer.read_slot[4]`) against 595 ps, skew 203.8 ps at SS and 152.1 ps at FF (T12: 668.1, 181.1 and 131.1 ps); port registers 89.3 ps from their mean at sign-off against 50 ps (T12 121.1 ps); register clock pin slew 77.7 ps at TT on 5 pins against 60 ps (T12 within 60 ps) | `make clock-flat` and sign-off, T14 |
+| SLVT share | <= 32% of cells | 8.0% over the block's final layouts (top 3.6%, slice 10.2%) | `make slvt-check`, T14 and S07 |
 | Slice utilization | 54% | 55.2% placed, 59.5% after the tree and repair | S05 |
 | Channels between slices | <= 12 um | 10.0 um | T07 |
 | Outline | about 2:1 | 410.5 x 227.5 um, 1.80:1, after the strip was raised to 84 um for routing | T07, f049e9a |
-| Static IR drop, both rails | <= 3% at 1.25 x peak, so 2.4% at peak (slice share 0.8%, top 1.6%) | top, sign-off with the bank straps: VDD 1.42%, VSS 1.46%, VDD_SW 1.25% (T10: VDD 2.75%, VSS 2.70%); the sum at the slice pins with the slice's 0.60% is in `make ir-sum`; estimates, the SRAMs' power is what their views state | T12, S07 |
+| Static IR drop, both rails | <= 3% at 1.25 x peak, so 2.4% at peak (slice share 0.8%, top 1.6%) | top, sign-off with the bank straps: VDD 1.42%, VSS 1.46%, VDD_SW 1.25% (T10: VDD 2.75%, VSS 2.70%); the sum at the slice pins with the slice's 0.60% (`make ir-sum`): VDD_SW 1.85%, VSS 2.06%; estimates, the SRAMs' power is what their views state | T14, S07 |
 | Cells, slice | 24,000 planned | 29,343 logic cells and 4,977 flops at synthesis | S05 |
 | Cells, top | 18,000 planned | 22,548 logic and 12,696 sequential cells at synthesis | T03 |
 | Scan | 20 chains, pwr_off_req low while shifting | slice: 4 chains flush on the final ECO netlist; top: all 20 chains flush on the final netlist of T12 with the slice netlists inside (SCAN PASS, 3,484 s) | S07; T12 |
@@ -43,9 +43,9 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 ## Status
 
 Leonid-TXP is not signed off: the slice is, the top is not. The slice figures above come from commit 084f2ef
-(run S07). The top's figures come from runs T11 and T12, made with the flow of commit ff3b06b and judged with the
-configuration of this landing, and T13's session figures from the repair stage of commit acb287d. The other rows
-come from the runs and commits that they name, and `runs/runs.rst` lists every run. The RTL is frozen at 264c669.
+(run S07). The top's figures come from run T14, made with the flow of commit 49ed4ed and judged with the
+configuration of this landing, whose only flow change since 49ed4ed points the final layout at T14's result.
+The other rows come from the runs and commits that they name, and `runs/runs.rst` lists every run. The RTL is frozen at 264c669.
 
 The slice ends in three ECO rounds on its routed database (`make slice-eco`): a repair on the extracted parasitics
 with a full detailed route, threshold swaps that keep every cell's layout, and (run S07) the sizing of each driver
@@ -68,21 +68,23 @@ arrays and the bank pins beside them), and the threshold stage (`make top-eco-vt
 faster for setup or slower for hold, timed on the extraction, and removes those 48 arrays. T09 and T10, the
 earlier reroute of the same round's netlist, are in `runs/top_t09_reroute.rst`.
 
-The whole sign-off run of the top on T12 (`signoff run signoff/txp_top.toml --record`) ends with SIGNOFF OPEN: 27
-checks pass, and every miss is on the pending list. Lock, size, placement, structure, design, equiv, grid,
-crossings, frozen (against T07: logic, pins and outline kept), coverage, bench, parasitics, corners, macros, power,
-LVS, exceptions, constrained, sdc, gatesim, ir, routing, rtl, mutants, DRC (258 rules on the windows that the
-command samples), levels and goals pass. Slack, clocks and electrical are open, as listed in `signoff/pending` and
-below. The run wrote the top's figures to `runs/signoff.csv`, so its record check had nothing to compare.
+A repair stage on T12's routed database (`make top-eco-repair`) then gives the late port registers new leaves from
+earlier nets of their own tree, repairs slew, puts repeaters on the scan inputs' long wires and repairs setup and
+hold on the extraction. Routing only its changed nets did not converge (run T13, `runs/top_t13_eco_repair.rst`), so
+the stage ends at its global route, its result is routed again as a whole (`make top-repair-route`), and the
+threshold stage runs on that route (`make top-repair-vt`). In run T14 (`runs/top_t14_repair_route.rst`) the
+router reached 0 markers after its 14th iteration, in 2 h 50 min at 12 threads, and the threshold stage swapped 315
+cells. T14 is the top's final layout. Against T12 it takes hold from -23.8 ps on 214 endpoints to -7.3 ps on 16 and
+the port register skew from 121.1 to 89.3 ps, while setup stays at -31.5 ps on one scan input, a 1.3 ps shift miss
+appears, the slew misses grow from 46 to 56 pins and five register clock pins read 77.7 ps at TT.
 
-A repair stage on T12's routed database (`make top-eco-repair`, run T13, `runs/top_t13_eco_repair.rst`) gives the
-late port registers new leaves from earlier nets of their own tree, repairs slew, puts repeaters on the scan
-inputs' long wires and repairs setup and hold, then routes only the changed nets. In its session, on T12's
-extraction, it took the port register skew from 121.1 to 38.7 ps at SS, setup from -29.8 to +2.0 ps, hold from
--23.8 to -14.7 ps and the slew misses from 46 to 0. The detailed router on its 3,165 nets read 11,895 markers after
-its 0th iteration and 1,880 after its 1st, and stopped in its 2nd on a pin without an access point (DRT-1231), so
-the stage wrote no database and T12 stays the final layout. None of T13's figures has been confirmed by an
-extraction or a sign-off run.
+The whole sign-off run of the top on T14 (`signoff run signoff/txp_top.toml --record`, `runs/top_t14_excerpt.txt`)
+ends with SIGNOFF OPEN: 27 checks pass, and every miss is on the pending list. Lock, size, placement, structure,
+design, equiv, grid, crossings, frozen (against T07: logic, pins and outline kept), coverage, bench, parasitics,
+corners, macros, power, LVS, exceptions, constrained, sdc, gatesim, ir, routing, rtl, mutants, DRC (on 194 of the
+die's 966 windows, as the command samples them), levels and goals pass. Slack, clocks and electrical are open, as
+listed in `signoff/pending` and below. The run wrote the top's figures to `runs/signoff.csv`, so its record check
+had nothing to compare.
 
 Closed:
 - The specification, interface, integration notes and design review in `doc/`, with the findings of the plan's
@@ -92,13 +94,14 @@ Closed:
   Coverage and mutants pass at the top in its whole run.
 - Constraints of every mode at both levels, which pass `signoff run --early` at both levels.
 - The slice from RTL to GDS, three ECO rounds, and SIGNOFF PASS of its whole run (run S07).
-- The top from RTL to GDS with two ECO rounds, a placement ECO, a whole reroute and threshold swaps, and a whole
-  sign-off run in which routing, LVS, DRC and ir pass (run T12).
+- The top from RTL to GDS with two ECO rounds, a placement ECO, a whole reroute and threshold swaps, a repair stage
+  routed again as a whole with its own threshold swaps, and a whole sign-off run in which routing, LVS, DRC and ir
+  pass (run T14).
 - The top's static drop at sign-off with the bank straps: VDD 1.42%, VSS 1.46% and VDD_SW 1.25% against 1.6%
   (T10: 2.75% and 2.70%), and the sum at the slice pins (`make ir-sum`): VDD_SW 1.85% and VSS 2.06% against 2.4%
-  (estimates from the SRAMs' stated power). The IR maps of VDD and VDD_SW in `runs/` are T12's.
-- Register clock pin slew within 60 ps at TT at every corner (T10: 117.8 ps on 22 pins), by the leaf clones.
-- Setup in func_off and shift at sign-off (T10: -6.1 and -27.9 ps).
+  (estimates from the SRAMs' stated power), the same on T14 as on T12. The IR maps of VDD and VDD_SW in `runs/`
+  are T14's.
+- Setup in func_off at sign-off (T10: -6.1 ps).
 - Scan stitching of both levels by the project's own script; the slice's four chains flush on its final netlist.
   All 20 chains of the top flush on the final netlist of T12 with the slice netlists inside (SCAN PASS, 3,484 s).
 - The top's designed clock tree (trunk from the southwest corner, H to the four slice clock gates, register groups
@@ -108,53 +111,55 @@ Closed:
 - The top's bump list, generated by `scripts/bump_sources.py` and checked by `make bump-sources-check`.
 - The four-state power-off and reset simulations, the UPF, the SLVT share script, the floorplan check and the ECO
   layout check, each seen to fail on a bad input.
-- Every stage, the ECO rounds, the placement ECO, the reroute and the threshold swaps included, is redone when the
-  content of its inputs changes.
-- `make handoff` on T12 and S07: GDS, LEF, Liberty of three corners (one session a corner), netlist, SPEF, SDC
+- Every stage, the ECO rounds, the placement ECO, the reroute, the repair stage, its reroute and the threshold
+  swaps included, is redone when the content of its inputs changes.
+- `make handoff` on T14 and S07: GDS, LEF, Liberty of three corners (one session a corner), netlist, SPEF, SDC
   and UPF of both levels (HANDOFF PASS at both).
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
   placement, the early runs, the floorplan check and the four-state simulations. It passed on a clean clone of
-  ddefe6d with an empty HOME (37 minutes at one thread a job); the commit after it changes only this file.
+  49ed4ed with an empty HOME (40 minutes at one thread a job); the commits after it change the final layout's
+  path, the records and this file.
 
 Open:
-- Top setup on T12: -30.2 ps in func at SS on 2 endpoints, from `scan_in[17]` and `scan_in[16]` at the west edge
-  to slice 3 at the east, through a repeater chain across the strip after a 500 ps input delay.
-- Top hold on T12: -23.8 ps at FF on 214 endpoints in every mode (`u_rd_port.beat_data[0][185]` to
-  `u_rd_port.fill_data[185]`, and scan paths in the coalescer). The whole reroute after the placement ECO's hold
-  repair on global route parasitics left -30.0 ps, and the threshold stage's hold passes took it to -23.8 ps; the
-  rest runs through RVT cells and needs hold cells, so new wires. The repair stage's hold cells (T13) left -14.7 ps
-  in its session on 31 endpoints of `u_coalescer.return_address`, whose setup slack of 1 to 118 ps leaves no room,
-  and were not routed.
-- Clocks on T12: port registers up to 121.1 ps from their mean at SS against 50 ps (`u_wr_port.address_out[28]`,
-  78 of 2,363 over), worse than T10's 77.9 ps. Their branch of the register tap tree crosses the bank rows, and
-  its nets grew by 24 to 37 um after the bank straps (`clknet_3_4_0` from 90.5 to 120.4 um for a 46 um span), so
-  the whole east strip is late and no nearer leaf is earlier. The repair stage's earlier taps (T13) read 38.7 ps in
-  its session and were not routed.
-- The H's east arm reaches slices 2 and 3 about 27 ps after the west arm reaches slices 0 and 1, since the east
-  branch of `clock_h_center_out` runs 161.3 um for a 103.2 um span on the guides of T11's global route, and the
-  coalescer banks' clock pins reach 669 ps at SS behind a BUFx8 at the flops' depth. A balance tried in the repair
-  stage's session cost 30 ps of setup on the scan inputs into slice 3 and was not used.
-- The repair stage's router does not finish an ECO of about 700 cells on the routed top (T13, as T08b before it),
-  so its edits have to move into the placement ECO before the whole reroute. A review of the stage found weaknesses
-  that remain (`runs/top_t13_eco_repair.rst`, section 5): the tapped clock nets keep an extraction without their
-  new loads, so the session's port skew is optimistic, and the session counts one port register fewer than
-  sign-off.
+- Top setup on T14: -31.5 ps in func at SS on 1 endpoint, from `scan_in[16]` at the west edge to slice 3 at the
+  east, through a repeater chain across the strip after a 500 ps input delay. The repair stage's scan input
+  repeaters and its setup repair with a 100 ps tighter budget read +2.0 ps on T12's extraction, which the whole
+  reroute did not keep. In shift, `pwr_off_ack` reaches `drain_return_data[199]` through the isolation enable's
+  buffer tree and a dont-touch clamp 1.3 ps over its 1.0 ns `set_max_delay` (T12 met).
+- Top hold on T14: -7.3 ps at FF on 16 endpoints in every mode (`u_coalescer.issue_slot[4]` to
+  `u_coalescer.read_slot[4]`, and `u_coalescer.return_address`, whose setup slack leaves no room for more hold
+  cells). T12 read -23.8 ps on 214.
+- Clocks on T14: port registers up to 89.3 ps from their mean at SS against 50 ps (`u_coalescer.have_second[19]`,
+  21 of 2,363 over; T12 121.1 ps with 78 over). The latest sit on new port leaves behind the repair stage's pad
+  chains, which `port_clock.tcl` aimed on an extraction without the taps' new loads, as the review of T13 had
+  warned. Five register clock pins of a clock gate's leaf net (`u_coalescer.tag_units[62][3]`, 24 um and 15 um
+  from its BUFx12 driver after the reroute) read 77.7 ps at TT against 60 ps, which passed on T12.
+- The H's east arm reaches slices 2 and 3 about 27 ps after the west arm reaches slices 0 and 1 (measured on T12,
+  where the east branch of `clock_h_center_out` ran 161.3 um for a 103.2 um span), and the coalescer's clock pins
+  are the latest of the block. A balance tried in the repair stage's session cost 30 ps of setup on the scan
+  inputs into slice 3 and was not used.
+- The repair stage's edits are judged on an extraction of which a whole reroute keeps only part: setup, the pad
+  chains and the slew repair need margins that cover the reroute, or the edits belong in the placement ECO before
+  the first reroute, so that the chain needs one route fewer.
 - The stored digests of the first two ECO rounds (`eco_clock`, `eco`) predate commits bfec6a9 and 0e03d21, which
   changed `eco_route.tcl` and `eco.tcl`, so a make would redo the top's chain from `eco_clock`. Whether T08a was
   routed with the committed `eco_route.tcl` was not established.
 - The port skew procedures of the top's earlier ECO stages (`eco_clock.tcl`, `eco.tcl`, `eco_place.tcl`) take the
   mean over the port registers only, which read 131.5 ps on T12 against sign-off's 121.1 ps; only
   `clock_measure.tcl` takes sign-off's mean over every register clock pin.
-- Electrical on T12: 46 pins over the 320 ps edge limit at SS (up to 443 ps at `u_slice2/fill_data[189]`), 12 at
-  TT and 7 at FF (T10: 1,309 at SS), on the fill bus's last repeater segments and 16 high fanout pins in
-  `u_coalescer.tag_rows`, which the placement ECO's repair did not see on its global route's estimate.
-- Flat timing on T12 with the slice of S07 (`make flat-timing`): func SS setup -118.8 ps on 50 endpoints, the
-  scan inputs into the first scan flops of the slices (T10: -327.9 ps on 166, the fill bus included), and hold at
-  FF -23.8 ps on 215 endpoints in every mode; func_off and shift at SS pass (T10: -6.3 and -27.9 ps).
-- Flat clock on T12 (`make clock-flat`): insertion up to 668.1 ps at SS at the clock pin of coalescer bank 2
-  against 595 ps, skew 181.1 ps at SS and 131.1 ps at FF against 100 ps (T10: 619.4, 129.6 and 114.6 ps). The
-  banks' clock routes now share their tracks with the bank straps, which the placement ECO did not judge at the
-  clock's own level.
+- Electrical on T14: 56 pins over the 320 ps edge limit at SS (up to 461 ps at `_47395_/B2`), 22 at TT and 15
+  at FF (T12: 46 at SS), on the fill bus's last repeater segments into slices 2 and 3, chain repeater inputs and
+  the coalescer's capture registers. The repair stage's slew repair ran with no margin on T12's extraction (46 to 0
+  pins), and the reroute drew some of those wires longer.
+- Flat timing on T14 with the slice of S07 (`make flat-timing`): func SS setup -107.2 ps on 165 endpoints, the
+  scan inputs into the first scan flops of the slices (T12: -118.8 ps on 50), shift SS setup -1.3 ps on the
+  `pwr_off_ack` path, and hold at FF -10.6 ps on 426 endpoints in func and shift with the block's port paths under
+  the flat budgets (the top's register paths -7.3 ps, the slice boundary paths +8.2 ps; T12: -23.8 ps on 215);
+  func_off setup at SS passes.
+- Flat clock on T14 (`make clock-flat`): insertion up to 691.8 ps at SS at `u_coalescer.read_slot[4]` against
+  595 ps, skew 203.8 ps at SS and 152.1 ps at FF against 100 ps (T12: 668.1, 181.1 and 131.1 ps). The coalescer's
+  clock routes share their tracks with the bank straps, and the register tap tree's east branch crosses the bank
+  rows.
 - The bank straps of `pdn_banks.tcl` put 48 V4 arrays within the M4 spacing of bank signal pins, which the
   threshold stage removes after routing; the first strap pair should move at the next build of the top from its
   floorplan, where the straps also belong in `pdn.tcl`.
@@ -174,8 +179,15 @@ Open:
   detailed route, since its 14.5 GB router and the top's 30 GB router could not share the memory), and
   `make signoff` has not run from a clean checkout: the top's chain from synthesis through the ECO stages, the two
   full routes and the reroute takes longer than one session.
-- Mutants at the slice level pass only with the slice's own bench, which does not count at a release (73.3% by the
-  top's bench alone); the survivors are in the arbiter's replay path, which the top never drives.
+- Mutants at the slice level pass only with the slice's own bench, which does not count at a release. A mutants
+  run of the slice's configuration without its extra bench caught 22 of 30 (73.3% against 85%) and 16 of 20 in
+  control logic. Its 12 survivors are in the bank arbiter's pointer, request and replay logic and in the lane map's
+  grant compare, and none of them can change an output from the top's ports: the top places every line at a row
+  and column that are multiples of the line's height and width, so every half-line is aligned, every lane of a
+  bank lies in one 2 x 2 block of one word, and no replay cycle occurs. An enumeration of all 6,144 half-lines
+  that the top can send (every shape, row, column, key and half) found no counter-example, and the script was not
+  committed. No top-level test can therefore reach the 85% bar on this draw while the arbiter keeps its support
+  for unaligned placements.
 - Every item that the whole sign-off run leaves open is listed in `signoff/pending`.
 
 ## Repository
