@@ -104,5 +104,6 @@ worst hold endpoint.
 =========
 
 No ECO on the routed T14 database was run, and the scan inputs' repair was not tried with a margin that covers the
-reroute. The DRC, levels and goals results and the scan, drop sum and IR map runs on T14 are listed in the README
-with their outcome.
+reroute. The scripts that read the final layout ran on T14: ``make scan-top`` (SCAN PASS, 20 chains, 6,334 shift
+cycles with ``pwr_off_req`` low, 3,356 s), ``make ir-sum`` (IR SUM PASS, VDD_SW 1.85% and VSS 2.06% at the slice
+pins), ``make ir-maps``, ``make handoff`` (HANDOFF PASS) and ``make slvt-check`` (SLVT PASS, 8.0%).

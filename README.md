@@ -36,7 +36,7 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 | Static IR drop, both rails | <= 3% at 1.25 x peak, so 2.4% at peak (slice share 0.8%, top 1.6%) | top, sign-off with the bank straps: VDD 1.42%, VSS 1.46%, VDD_SW 1.25% (T10: VDD 2.75%, VSS 2.70%); the sum at the slice pins with the slice's 0.60% (`make ir-sum`): VDD_SW 1.85%, VSS 2.06%; estimates, the SRAMs' power is what their views state | T14, S07 |
 | Cells, slice | 24,000 planned | 29,343 logic cells and 4,977 flops at synthesis | S05 |
 | Cells, top | 18,000 planned | 22,548 logic and 12,696 sequential cells at synthesis | T03 |
-| Scan | 20 chains, pwr_off_req low while shifting | slice: 4 chains flush on the final ECO netlist; top: all 20 chains flush on the final netlist of T12 with the slice netlists inside (SCAN PASS, 3,484 s) | S07; T12 |
+| Scan | 20 chains, pwr_off_req low while shifting | slice: 4 chains flush on the final ECO netlist; top: all 20 chains flush on the final netlist of T14 with the slice netlists inside (SCAN PASS, 3,356 s) | S07; T14 |
 | Power-off simulation | known outputs, packets accepted, correct transpose after power-up | POWEROFF PASS | `make fourstate`, 95748be |
 | Mutants | 85% of 30, 70% of 20 in control | top passes (whole run of T10, and CI); slice 27 of 30 and 16 of 20 with its own bench | T10, CI 37588e5 |
 
@@ -103,7 +103,8 @@ Closed:
   are T14's.
 - Setup in func_off at sign-off (T10: -6.1 ps).
 - Scan stitching of both levels by the project's own script; the slice's four chains flush on its final netlist.
-  All 20 chains of the top flush on the final netlist of T12 with the slice netlists inside (SCAN PASS, 3,484 s).
+  All 20 chains of the top flush on the final netlist of T14 with the slice netlists inside, with `pwr_off_req` low
+  in all 6,334 shift cycles (SCAN PASS, 3,356 s).
 - The top's designed clock tree (trunk from the southwest corner, H to the four slice clock gates, register groups
   padded to a slice register's latency).
 - The top's structure and rtl checks, with the reasons under [[allow]] and [[retimed]] (47 of 42,979 rtl compare
