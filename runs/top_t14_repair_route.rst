@@ -100,7 +100,26 @@ The shift miss runs from ``pwr_off_ack`` through the isolation enable's buffer t
 flat clock's latest pin is ``u_coalescer.read_slot[4]`` behind ``clock_leaf201`` at 691.8 ps, which is also the
 worst hold endpoint.
 
-5 Not Run
+5 Trial for an ECO on T14
+=========================
+
+A session on T14's extraction, with changed nets estimated from their incremental global routes and no
+legalization or routing, sized the next ECO. ``repair_design`` with no margin took the slew misses from 56 pins to
+0, the setup repair left the scan input at -29.3 ps (a long wire with one load, which it does not buffer), and the
+hold repair with a 5 ps margin took hold from -7.3 to -0.6 ps, at a cost of 6 ps of setup TNS. It added 229 cells
+and resized none, a third of T13's 680. The port register figures do not change in such a session.
+
+.. code-block:: text
+
+   [INFO FLW-1001] TRY, as routed: setup WNS -29.3 ps, TNS -29.3 ps, hold WNS -7.3 ps, 56 slew pins, 196830 insts.
+   [INFO FLW-1001] TRY, slew repaired: setup WNS -29.3 ps, TNS -29.3 ps, hold WNS -7.3 ps, 0 slew pins, 79463 insts.
+   [INFO FLW-1001] TRY, hold repaired: setup WNS -29.3 ps, TNS -35.3 ps, hold WNS -0.6 ps, 0 slew pins, 79650 insts.
+   [INFO FLW-1009] TRY: 229 new cells, 0 resized cells.
+
+The instance count falls between the first two lines because the fill cells are removed. The trial script was
+not committed, and its cells were not legalized or routed.
+
+6 Not Run
 =========
 
 No ECO on the routed T14 database was run, and the scan inputs' repair was not tried with a margin that covers the

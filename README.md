@@ -118,8 +118,8 @@ Closed:
   and UPF of both levels (HANDOFF PASS at both).
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
   placement, the early runs, the floorplan check and the four-state simulations. It passed on a clean clone of
-  49ed4ed with an empty HOME (40 minutes at one thread a job); the commits after it change the final layout's
-  path, the records and this file.
+  089cddb with an empty HOME and no other environment than PATH (35 minutes at one thread a job); the commit
+  after it changes only the T14 record and this file.
 
 Open:
 - Top setup on T14: -31.5 ps in func at SS on 1 endpoint, from `scan_in[16]` at the west edge to slice 3 at the
@@ -141,7 +141,9 @@ Open:
   inputs into slice 3 and was not used.
 - The repair stage's edits are judged on an extraction of which a whole reroute keeps only part: setup, the pad
   chains and the slew repair need margins that cover the reroute, or the edits belong in the placement ECO before
-  the first reroute, so that the chain needs one route fewer.
+  the first reroute, so that the chain needs one route fewer. A trial session on T14's extraction, not routed, took
+  the slew misses to 0 and hold to -0.6 ps with 229 new cells (`runs/top_t14_repair_route.rst`, section 5), which
+  an ECO on the routed database with only the changed nets routed again could take next.
 - The stored digests of the first two ECO rounds (`eco_clock`, `eco`) predate commits bfec6a9 and 0e03d21, which
   changed `eco_route.tcl` and `eco.tcl`, so a make would redo the top's chain from `eco_clock`. Whether T08a was
   routed with the committed `eco_route.tcl` was not established.
