@@ -12,7 +12,8 @@ Top T14: Repair Stage, Whole Reroute and Swaps
 The repair stage on T12's routed database (run T13, ``runs/top_t13_eco_repair.rst``) repaired port register
 skew, setup, hold and slew in its session, but the detailed router on only its 3,165 changed nets did not converge
 (11,895 and 1,880 markers after its first two iterations, then DRT-1231), and the stage wrote no database. The
-whole reroute of the placement ECO's result had converged in T11, so the repair's edits were given the same route.
+whole reroute of the placement ECO's result had reached 96 markers in T11, all at bank strap V4 arrays that the
+threshold stage then removed, so the repair's edits were given the same route.
 
 2 Changes
 =========
@@ -33,7 +34,16 @@ The top's final layout (``TOP_FINAL_RESULTS``), ``make signoff`` and the sign-of
 =====
 
 The repair session gave the figures of T13 (setup +2.0 ps and hold -14.7 ps before legalization, 680 cells
-legalized, 13.7 um at most). The reroute's global route had no overflow and read, on global route parasitics:
+legalized, 13.7 um at most). Its estimate after legalization already read setup -15.3 ps on a coalescer path,
+hold -10.5 ps and port registers up to 85.6 ps from their mean, while the scan input into slice 3 still met
+(+4.9 ps):
+
+.. code-block:: text
+
+   [INFO FLW-1001] ECO, legalized: setup WNS -15.3 ps, TNS -15.3 ps, hold WNS -10.5 ps, 0 slew and 0 capacitance pins.
+   [INFO FLW-1102] Clock, legalized: 2362 port registers, mean 523.2 ps at WC, worst offset 85.6 ps (u_coalescer.have_first[37]$_SDFFE_PP0P_/CLK), 30 beyond 40 ps.
+
+ The reroute's global route had no overflow and read, on global route parasitics:
 
 .. code-block:: text
 
@@ -82,14 +92,15 @@ SLVT share, top                3.5%                              3.6%
 =============================  ================================  ================================
 
 Hold and the port registers improved the most, so T14 is the top's final layout. The rest did not hold up through
-the whole reroute, for three causes that the next repair must take into account.
+legalization and the whole reroute, for three causes that the next repair must take into account.
 
 - The scan input repeaters and the setup repair reached +2.0 ps on T12's extraction, but the reroute's wires differ,
   and ``scan_in[16]`` into ``u_slice3/scan_in[0]`` reads -31.5 ps again (``runs/top_t14_worst_path.png``). The path
   still runs from the west edge across the strip to slice 3.
 - ``port_clock.tcl`` aimed each new port leaf 15 to 30 ps after the mean on an extraction that has no node for the
-  taps' new loads. After the reroute the latest port register (``u_coalescer.have_second[19]``, on
-  ``clock_port_leaf7`` behind a pad chain) is 89.3 ps late, which the T13 review had listed as a risk.
+  taps' new loads. The session's own estimate after legalization read 85.6 ps, and after the reroute the latest
+  port register (``u_coalescer.have_second[19]``, on ``clock_port_leaf7`` behind a pad chain) is 89.3 ps late,
+  which the T13 review had listed as a risk.
 - The slew repair ran with no margin, so the wires that the reroute drew longer put 56 pins over the limit,
   again on the fill bus's last segments into slices 2 and 3. Five register clock pins of a clock gate's leaf net
   (``clknet_2_3__leaf__40205_``, ``u_coalescer.tag_units[62][3]`` 24 um and 15 um from its BUFx12 driver) read
@@ -121,6 +132,12 @@ not committed, and its cells were not legalized or routed.
 
 6 Not Run
 =========
+
+A review of the three stages found gaps that were not mended, since each mend alters a digest input and would redo
+T14's stages. They are listed in the README's open items: the router's iteration limit and the threshold stage's
+hold target in no digest, a reroute that stops with markers left and a congested repair route that no rule
+rejects, and leftovers of the incremental router in ``eco_repair.tcl``.
+
 
 No ECO on the routed T14 database was run, and the scan inputs' repair was not tried with a margin that covers the
 reroute. The scripts that read the final layout ran on T14: ``make scan-top`` (SCAN PASS, 20 chains, 6,334 shift

@@ -186,12 +186,12 @@ eco_folders             = $(foreach kind,results logs reports,$(TOP_WORK)/$(kind
 # only the changed nets did not converge (run T13), and its threshold swaps
 # give the top's final layout, which sign-off, flat timing, scan and the
 # hand-off read.
-TOP_REROUTE_RESULTS    := $(TOP_WORK)/results/asap7/txp_top/reroute
-TOP_ECO_VT_RESULTS     := $(TOP_WORK)/results/asap7/txp_top/eco_vt
-TOP_ECO_REPAIR_RESULTS := $(TOP_WORK)/results/asap7/txp_top/eco_repair
+TOP_REROUTE_RESULTS      := $(TOP_WORK)/results/asap7/txp_top/reroute
+TOP_ECO_VT_RESULTS       := $(TOP_WORK)/results/asap7/txp_top/eco_vt
+TOP_ECO_REPAIR_RESULTS   := $(TOP_WORK)/results/asap7/txp_top/eco_repair
 TOP_REPAIR_ROUTE_RESULTS := $(TOP_WORK)/results/asap7/txp_top/repair_route
-TOP_REPAIR_VT_RESULTS  := $(TOP_WORK)/results/asap7/txp_top/repair_vt
-TOP_FINAL_RESULTS      := $(TOP_REPAIR_VT_RESULTS)
+TOP_REPAIR_VT_RESULTS    := $(TOP_WORK)/results/asap7/txp_top/repair_vt
+TOP_FINAL_RESULTS        := $(TOP_REPAIR_VT_RESULTS)
 
 .PHONY: top-eco
 top-eco: $(TOP_WORK)/eco.done

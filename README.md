@@ -75,8 +75,9 @@ the stage ends at its global route, its result is routed again as a whole (`make
 threshold stage runs on that route (`make top-repair-vt`). In run T14 (`runs/top_t14_repair_route.rst`) the
 router reached 0 markers after its 14th iteration, in 2 h 50 min at 12 threads, and the threshold stage swapped 315
 cells. T14 is the top's final layout. Against T12 it takes hold from -23.8 ps on 214 endpoints to -7.3 ps on 16 and
-the port register skew from 121.1 to 89.3 ps, while setup stays at -31.5 ps on one scan input, a 1.3 ps shift miss
-appears, the slew misses grow from 46 to 56 pins and five register clock pins read 77.7 ps at TT.
+the port register skew from 121.1 to 89.3 ps, while setup reads -31.5 ps on one scan input (T12 -30.2 ps on two),
+a 1.3 ps shift miss appears, the slew misses grow from 46 to 56 pins and five register clock pins read 77.7 ps at
+TT.
 
 The whole sign-off run of the top on T14 (`signoff run signoff/txp_top.toml --record`, `runs/top_t14_excerpt.txt`)
 ends with SIGNOFF OPEN: 27 checks pass, and every miss is on the pending list. Lock, size, placement, structure,
@@ -118,8 +119,8 @@ Closed:
   and UPF of both levels (HANDOFF PASS at both).
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
   placement, the early runs, the floorplan check and the four-state simulations. It passed on a clean clone of
-  089cddb with an empty HOME and no other environment than PATH (35 minutes at one thread a job); the commit
-  after it changes only the T14 record and this file.
+  089cddb with an empty HOME and no other environment than PATH (35 minutes at one thread a job); the commits
+  after it change only the T14 record, the column alignment of `flow/txp_top/top.mk` and this file.
 
 Open:
 - Top setup on T14: -31.5 ps in func at SS on 1 endpoint, from `scan_in[16]` at the west edge to slice 3 at the
@@ -191,6 +192,14 @@ Open:
   that the top can send (every shape, row, column, key and half) found no counter-example, and the script was not
   committed. No top-level test can therefore reach the 85% bar on this draw while the arbiter keeps its support
   for unaligned placements.
+- Found by review of the repair stage's reroute and not done, since each change alters a digest input and would
+  redo the three stages of T14: the router's iteration limit (`TOP_REROUTE_END_ITER`) and the threshold stage's
+  hold target (`TOP_ECO_VT_HOLD_TARGET`) are in no digest, and the first reroute's digest lacks its thread count.
+  A reroute that stops at its iteration limit with markers left still writes its database, and the repair stage's
+  global route accepts overflow with no check, so only sign-off's routing check would catch either.
+  `eco_repair.tcl` keeps the list of rewired nets, a dictionary update and the reason for skipping pin swaps and
+  clones, which served the incremental router that it no longer runs, and `reroute.tcl`'s header names only the
+  placement ECO's result as its input.
 - Every item that the whole sign-off run leaves open is listed in `signoff/pending`.
 
 ## Repository
@@ -229,8 +238,10 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | `make top-eco-drc` | The router stage on the second round's result: its marked nets routed again, no cell changed |
 | `make top-eco-place` | Repeater chains on the long nets, port register moves, leaf clones and the coalescer banks' straps on the second round's netlist, repaired at global route |
 | `make top-reroute` | The placement ECO's netlist routed as a whole: fresh global route and detailed route |
-| `make top-eco-vt` | Threshold swaps for setup and hold on the rerouted top, which keep every cell's layout, and the bank via clearance; the final top |
-| `make top-eco-repair` | Earlier clock taps for late port registers, slew repair, scan input repeaters, setup and hold repair on the threshold stage's result, with only the changed nets routed again (run T13, whose router did not converge, so not the final top) |
+| `make top-eco-vt` | Threshold swaps for setup and hold on the rerouted top, which keep every cell's layout, and the bank via clearance |
+| `make top-eco-repair` | Earlier clock taps for late port registers, slew repair, scan input repeaters, setup and hold repair on the threshold stage's result, ending at a global route |
+| `make top-repair-route` | The repair stage's result routed again as a whole |
+| `make top-repair-vt` | Threshold swaps and the bank via clearance on that route; the final top (run T14) |
 | `make top-picture` | The routed picture `runs/txp_top_routed.png` from the final DEF |
 | `make scan-top` | Scan shift simulation of all 20 chains, with the slice netlists inside the top |
 | `make fourstate` | Icarus power-off and reset simulations |
