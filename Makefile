@@ -246,10 +246,11 @@ CI_JOBS                ?= 4
 .PHONY: ci ci-function ci-function-slice ci-function-top ci-flow ci-early ci-check
 
 # The two function runs and the slice flow go side by side, then the checks
-# that need the placed slice.
+# that need the placed slice, the four-state run and the damaged inputs of the
+# scan input proof.
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function-slice ci-function-top ci-flow NUM_CORES=$(CI_JOBS)
-	$(MAKE) --no-print-directory ci-early ci-check fourstate
+	$(MAKE) --no-print-directory ci-early ci-check fourstate scan-in-proof-bad
 
 ci-function: ci-function-slice ci-function-top
 

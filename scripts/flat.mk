@@ -23,12 +23,14 @@ FLAT_TOP_SPEF          ?= $(FLAT_TOP_RESULTS)/6_final.spef
 FLAT_SLICE_NETLIST     ?= $(FLAT_SLICE_RESULTS)/6_final.v
 FLAT_SLICE_SPEF        ?= $(FLAT_SLICE_RESULTS)/6_final.spef
 
+FLAT_TOP_SDC           := $(addprefix $(PROJECT)/constraints/,txp_top.sdc txp_top_func.sdc)
+
 # The top with a copy of the slice netlist and parasitics at each instance,
 # under the top's constraints alone. The argument is the top's SPEF.
 flat_block              = FLAT_DESIGN=txp_top FLAT_PARTITIONS='$(FLAT_SLICES)' \
                           FLAT_NETLISTS='$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)' \
                           FLAT_SPEF='$(1) $(foreach slice,$(FLAT_SLICES),$(slice)=$(FLAT_SLICE_SPEF))' \
-                          FLAT_SDC=$(PROJECT)/constraints/txp_top.sdc
+                          FLAT_SDC='$(FLAT_TOP_SDC)'
 FLAT_BLOCK              = $(call flat_block,$(FLAT_TOP_SPEF))
 
 # The slice by itself, on which the damaged inputs are tried.
@@ -159,3 +161,92 @@ clock-flat-bad: flat-liberty
 	@! { $(call flat_session,$(call flat_block,$(FLAT_BAD)/absent.spef),func,SS,clock,$(FLAT_BAD)/clock_missing); }
 	@grep -q '^FLAT FAIL func/SS: missing file $(FLAT_BAD)/absent.spef' $(FLAT_BAD)/clock_missing/session.log
 	@echo "clock-flat-bad: every damaged input failed"
+
+# ============================================================================
+# Scan input proof
+# ============================================================================
+
+# The setup false path from scan_in in func and func_off holds only while
+# every scan input reaches SI pins alone, of flops that ignore SI with SE at 0.
+# The proof reads the final netlists of both levels under each mode's SDC.
+SCAN_IN_WORK           := $(FLAT_WORK)/scan_in_proof
+SCAN_IN_SCRIPT         := $(PROJECT)/scripts/scan_in_proof.tcl
+SCAN_IN_TIMEOUT        ?= 900
+SCAN_IN_MODES          := func func_off
+SCAN_IN_CASES          := $(PROJECT)/tests/cases
+SCAN_IN_CASE_SDC       := $(SCAN_IN_CASES)/scan_in_case.sdc $(PROJECT)/constraints/txp_top_func.sdc
+
+.PHONY: scan-in-proof scan-in-proof-bad
+
+# Arguments: design, netlists, SDC files, mode, output folder, further
+# settings. A session passes only with its exit status 0, its PASS line and no
+# FAIL line.
+scan_in_session         = rm -rf $(5); mkdir -p $(5); \
+                          SCAN_IN_DESIGN=$(1) SCAN_IN_NETLISTS='$(2)' SCAN_IN_SDC='$(3)' \
+                          SCAN_IN_MODE=$(4) SCAN_IN_OUT=$(5) SCAN_IN_LIBS='$(call flat_libs,SS)' $(6) \
+                          timeout $(SCAN_IN_TIMEOUT) sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(SCAN_IN_SCRIPT) \
+                            >$(5)/session.log 2>&1; \
+                          code=$$?; grep '^SCAN-IN PROOF' $(5)/session.log; \
+                          if [ $$code -ne 0 ] || ! grep -q '^SCAN-IN PROOF PASS $(4): ' $(5)/session.log || \
+                             grep -q '^SCAN-IN PROOF FAIL' $(5)/session.log; then \
+                            grep -q '^SCAN-IN PROOF FAIL' $(5)/session.log || \
+                              echo "SCAN-IN PROOF FAIL $(4): session ended with status $$code, see $(5)/session.log"; \
+                            false; fi
+
+scan-in-proof: $(call flat_sequential,SS)
+	@status=0; \
+	$(foreach mode,$(SCAN_IN_MODES), \
+	  echo "scan input proof $(mode)"; \
+	  { $(call scan_in_session,txp_top,$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST),$(FLAT_TOP_SDC),$(mode),$(SCAN_IN_WORK)/$(mode)); } || status=1;) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Damaged inputs
+# ----------------------------------------------------------------------------
+
+# Arguments: case, design, SDC files, further settings. Each design is the
+# module of tests/cases/DESIGN.v, with two scan inputs.
+scan_in_case            = $(call scan_in_session,$(2),$(SCAN_IN_CASES)/$(2).v,$(3),func,$(FLAT_BAD)/$(1),SCAN_IN_WIDTH=2 $(4))
+
+# The good case must pass first. Then each damaged case must fail with its own
+# line: a data pin, a data pin behind a gate that scan_en holds, a free scan
+# enable, a clock gate enable, an output port, an unloaded scan input, a
+# next-state function that depends on SI, a latch, a function that OpenSTA
+# cannot parse, an exception that covers one port, a port count that differs
+# and a missing SDC. The gated case is a failure on purpose, because the trace
+# is structural and ignores the constants of the mode.
+scan-in-proof-bad: $(call flat_sequential,SS)
+	@$(call scan_in_case,scan_in_good,scan_in_good,$(SCAN_IN_CASE_SDC))
+	@! { $(call scan_in_case,scan_in_to_data,scan_in_to_data,$(SCAN_IN_CASE_SDC)); }
+	@grep -q '^SCAN-IN PROOF FAIL func: scan_in\[1\] reaches data pin u_capture/D (DFFHQNx1_ASAP7_75t_R), not an SI pin$$' \
+	  $(FLAT_BAD)/scan_in_to_data/session.log
+	@! { $(call scan_in_case,scan_in_gated_data,scan_in_gated_data,$(SCAN_IN_CASE_SDC)); }
+	@grep -q '^SCAN-IN PROOF FAIL func: scan_in\[1\] reaches data pin u_capture/D (DFFHQNx1_ASAP7_75t_R), not an SI pin$$' \
+	  $(FLAT_BAD)/scan_in_gated_data/session.log
+	@! { $(call scan_in_case,scan_in_free_enable,scan_in_free_enable,$(SCAN_IN_CASE_SDC)); }
+	@grep -q '^SCAN-IN PROOF FAIL func: SE pin u_flop1/SE is X under the func constants, reached from scan_in\[1\]$$' \
+	  $(FLAT_BAD)/scan_in_free_enable/session.log
+	@! { $(call scan_in_case,scan_in_to_clock_gate,scan_in_to_clock_gate,$(SCAN_IN_CASE_SDC)); }
+	@grep -q '^SCAN-IN PROOF FAIL func: scan_in\[1\] reaches clock gate pin u_gate/ENA (ICGx1_ASAP7_75t_R), not an SI pin$$' \
+	  $(FLAT_BAD)/scan_in_to_clock_gate/session.log
+	@! { $(call scan_in_case,scan_in_to_output,scan_in_to_output,$(SCAN_IN_CASE_SDC)); }
+	@grep -q '^SCAN-IN PROOF FAIL func: scan_in\[1\] reaches output port scan_echo, not an SI pin$$' \
+	  $(FLAT_BAD)/scan_in_to_output/session.log
+	@! { $(call scan_in_case,scan_in_unloaded,scan_in_unloaded,$(SCAN_IN_CASE_SDC)); }
+	@grep -q '^SCAN-IN PROOF FAIL func: scan_in\[1\] reaches no endpoint$$' $(FLAT_BAD)/scan_in_unloaded/session.log
+	@! { $(call scan_in_case,scan_in_leaky,scan_in_leaky,$(SCAN_IN_CASE_SDC), \
+	       SCAN_IN_LIBS='$(call flat_libs,SS) $(SCAN_IN_CASES)/scan_in_leaky.lib'); }
+	@grep -q '^SCAN-IN PROOF FAIL func: cell SDF_SI_LEAK: next_state ".*" depends on SI with SE=0' \
+	  $(FLAT_BAD)/scan_in_leaky/session.log
+	@grep -q '^SCAN-IN PROOF FAIL func: cell SCAN_LATCH has 0 ff groups in ' $(FLAT_BAD)/scan_in_leaky/session.log
+	@! { $(call scan_in_case,scan_in_garbled,scan_in_good,$(SCAN_IN_CASE_SDC), \
+	       SCAN_IN_LIBS='$(call flat_libs,SS) $(SCAN_IN_CASES)/scan_in_garbled.lib'); }
+	@grep -q '^SCAN-IN PROOF FAIL func: error: .*scan_in_garbled.lib line [0-9]*, next_state syntax error' \
+	  $(FLAT_BAD)/scan_in_garbled/session.log
+	@! { $(call scan_in_case,scan_in_partial,scan_in_good,$(SCAN_IN_CASES)/scan_in_case.sdc $(SCAN_IN_CASES)/scan_in_partial.sdc); }
+	@grep -q '^SCAN-IN PROOF FAIL func: the setup false path covers 1 of 2 scan_in ports' $(FLAT_BAD)/scan_in_partial/session.log
+	@! { $(call scan_in_case,scan_in_width,scan_in_good,$(SCAN_IN_CASE_SDC),SCAN_IN_WIDTH=3); }
+	@grep -q '^SCAN-IN PROOF FAIL func: get_ports scan_in\[\*\] gives 2 ports, not 3$$' $(FLAT_BAD)/scan_in_width/session.log
+	@! { $(call scan_in_case,scan_in_missing,scan_in_good,$(SCAN_IN_CASES)/scan_in_case.sdc $(FLAT_BAD)/absent.sdc); }
+	@grep -q '^SCAN-IN PROOF FAIL func: missing file $(FLAT_BAD)/absent.sdc$$' $(FLAT_BAD)/scan_in_missing/session.log
+	@echo "scan-in-proof-bad: every damaged input failed"

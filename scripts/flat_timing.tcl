@@ -122,7 +122,9 @@ foreach {instance file} $parasitics {
 # propagated mean arrival of every register of both levels.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-source $::env(FLAT_SDC)
+foreach file $::env(FLAT_SDC) {
+  source $file
+}
 set_propagated_clock [all_clocks]
 
 # Sign-off's derates, set again after the SDC. The top's SDC derates only its

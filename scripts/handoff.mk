@@ -71,14 +71,17 @@ handoff_top_view        = @HANDOFF_DESIGN=txp_top HANDOFF_CORNER=$(1) HANDOFF_DI
                           >$(HANDOFF_TOP_MODEL)/views_$(1).log 2>&1 \
                           || { tail -20 $(HANDOFF_TOP_MODEL)/views_$(1).log; exit 1; }; tail -1 $(HANDOFF_TOP_MODEL)/views_$(1).log
 
+# The model is written in func, so it takes the functional modes' exceptions too.
+HANDOFF_TOP_SDC        := $(addprefix $(PROJECT)/constraints/,txp_top.sdc txp_top_func.sdc)
+
 # A missing database or SPEF leaves the rule to run, so that it fails there.
 $(HANDOFF_TOP_MODEL)/views.done: $(wildcard $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF)) $(ABSTRACT_WORK)/abstract.done \
-                                 $(PROJECT)/constraints/txp_top.sdc $(PROJECT)/scripts/handoff_views.tcl
+                                 $(HANDOFF_TOP_SDC) $(PROJECT)/scripts/handoff_views.tcl
 	@for input in $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF); do \
 	  test -s $$input || { echo "HANDOFF FAIL txp_top: no $$input"; exit 1; }; \
 	done
 	@rm -rf $(@D) && mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $(PROJECT)/constraints/txp_top.sdc >$(@D)/txp_top.sdc
+	cat $(HANDOFF_TOP_SDC) | grep -v '^[[:space:]]*set_driving_cell' >$(@D)/txp_top.sdc
 	$(call handoff_top_view,slow,SS)
 	$(call handoff_top_view,typical,TT)
 	$(call handoff_top_view,fast,FF)
@@ -90,6 +93,7 @@ HANDOFF_TOP_VIEWS       = $(TOP_FINAL_RESULTS)/6_final.gds=txp_top.gds \
                           $(TOP_FINAL_RESULTS)/6_final.v=txp_top.v \
                           $(HANDOFF_TOP_SPEF)=txp_top.spef \
                           $(PROJECT)/constraints/txp_top.sdc=txp_top.sdc \
+                          $(PROJECT)/constraints/txp_top_func.sdc=txp_top_func.sdc \
                           $(PROJECT)/upf/txp_top.upf=txp_top.upf
 
 handoff-top: slice-abstract $(HANDOFF_TOP_MODEL)/views.done

@@ -230,7 +230,7 @@ Open:
 | `model/` | Reference model used by the testbench |
 | `tb/` | Self-checking testbenches (top level, and the slice alone) |
 | `tests/` | Four-state simulations, bad inputs of the project's own checks |
-| `constraints/` | SDC of each level, one file for all modes |
+| `constraints/` | SDC of each level for all modes, and the top's scan input exception in func and func_off |
 | `flow/` | ORFS settings and the project's floorplan, pin, grid, scan and clock scripts |
 | `scripts/` | Scan stitching and shift simulation, flat timing and clock measurement, drop sum and maps, hand-off views, net crossings, cell counts and the floorplan check |
 | `signoff/` | Sign-off configuration of each level, locked limits, pending items |
