@@ -313,4 +313,4 @@ signoff-top: slice-abstract top-trim-vt
 
 # The scripts read the final databases, so those come first.
 signoff-scripts: slice-eco top-trim-vt
-	$(MAKE) --no-print-directory -k slvt-check scan-slice scan-top fourstate flat-timing clock-flat ir-sum
+	$(MAKE) --no-print-directory -k slvt-check scan-slice scan-top fourstate flat-timing clock-flat scan-in-proof ir-sum

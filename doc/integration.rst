@@ -56,3 +56,8 @@ The hand-off views of each level are its GDS, LEF, Liberty for the slow and fast
 the constraints of each mode, and the UPF of the top. This release holds the UPF and the constraints. The layouts
 and the views made from them are not released yet, because neither level has passed sign-off. The SRAM macros have
 only a typical timing view, so every figure that depends on their timing is an estimate.
+
+The constraints of the top are ``txp_top.sdc``, which takes its mode from ``SIGNOFF_MODE`` (func, func_off or
+shift), and ``txp_top_func.sdc``, which is read after it in func and func_off and removes the setup check of the
+scan inputs there. The top's Liberty views are written in func from ``txp_top.sdc`` alone, so they keep a setup arc
+at every ``scan_in`` pin, which is pessimistic in the functional modes and serves in shift as well.

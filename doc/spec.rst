@@ -296,8 +296,8 @@ func_off   top     as func, and the sequencer's isolation enables = 1 and slice 
 shift      both    scan_en = 1, test_mode = 1
 =========  ======  =============================================================================
 
-In func and func_off the scan inputs reach only the SI pins of scan flops whose ``scan_en`` is held at 0, so the
-top times their setup in shift alone and their hold in every mode. ``make scan-in-proof`` shows this on the final
+In func and func_off the scan inputs reach only the SI pins of scan flops whose SE pins ``scan_en`` holds at 0,
+so the top times their setup in shift alone. Their hold stays timed in every mode in which their flops are clocked. ``make scan-in-proof`` shows this on the final
 netlists of both levels, from each flop's next-state function in its Liberty view.
 
 6.3 Resets

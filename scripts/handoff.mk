@@ -71,8 +71,9 @@ handoff_top_view        = @HANDOFF_DESIGN=txp_top HANDOFF_CORNER=$(1) HANDOFF_DI
                           >$(HANDOFF_TOP_MODEL)/views_$(1).log 2>&1 \
                           || { tail -20 $(HANDOFF_TOP_MODEL)/views_$(1).log; exit 1; }; tail -1 $(HANDOFF_TOP_MODEL)/views_$(1).log
 
-# The model is written in func, so it takes the functional modes' exceptions too.
-HANDOFF_TOP_SDC        := $(addprefix $(PROJECT)/constraints/,txp_top.sdc txp_top_func.sdc)
+# The model is written in func from txp_top.sdc alone, so that it keeps the
+# scan inputs' setup arcs for shift, where the functional exception does not hold.
+HANDOFF_TOP_SDC        := $(PROJECT)/constraints/txp_top.sdc
 
 # A missing database or SPEF leaves the rule to run, so that it fails there.
 $(HANDOFF_TOP_MODEL)/views.done: $(wildcard $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF)) $(ABSTRACT_WORK)/abstract.done \
@@ -81,7 +82,7 @@ $(HANDOFF_TOP_MODEL)/views.done: $(wildcard $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF
 	  test -s $$input || { echo "HANDOFF FAIL txp_top: no $$input"; exit 1; }; \
 	done
 	@rm -rf $(@D) && mkdir -p $(@D)
-	cat $(HANDOFF_TOP_SDC) | grep -v '^[[:space:]]*set_driving_cell' >$(@D)/txp_top.sdc
+	grep -v '^[[:space:]]*set_driving_cell' $(HANDOFF_TOP_SDC) >$(@D)/txp_top.sdc
 	$(call handoff_top_view,slow,SS)
 	$(call handoff_top_view,typical,TT)
 	$(call handoff_top_view,fast,FF)
