@@ -194,6 +194,7 @@ TOP_REPAIR_VT_RESULTS    := $(TOP_WORK)/results/asap7/txp_top/repair_vt
 TOP_ECO_TRIM_RESULTS     := $(TOP_WORK)/results/asap7/txp_top/eco_trim
 TOP_TRIM_ROUTE_RESULTS   := $(TOP_WORK)/results/asap7/txp_top/trim_route
 TOP_TRIM_VT_RESULTS      := $(TOP_WORK)/results/asap7/txp_top/trim_vt
+TOP_ECO_SIGNOFF_RESULTS  := $(TOP_WORK)/results/asap7/txp_top/eco_signoff
 TOP_FINAL_RESULTS        := $(TOP_TRIM_VT_RESULTS)
 
 .PHONY: top-eco
@@ -461,6 +462,52 @@ $(TOP_WORK)/trim_vt.done: $(TOP_WORK)/trim_route.done $(TOP_WORK)/trim_vt.digest
 	$(TOP_TRIM_VT) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
 	$(TOP_TRIM_VT) do-6_report
 	$(TOP_TRIM_VT) do-gds
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Sign-off ECO
+# ----------------------------------------------------------------------------
+
+# Repairs on the trim stage's final layout in the sign-off modes, of which
+# only the changed nets are routed again (eco_signoff.tcl), then extracted
+# and streamed. Every knob is part of the digest: the thread count, the slew
+# and capacitance margin (percent of the limit), the setup and hold margins
+# (ps) and the router's last iteration.
+TOP_ECO_SIGNOFF_THREADS      ?= 12
+TOP_ECO_SIGNOFF_SLEW_MARGIN  ?= 10
+TOP_ECO_SIGNOFF_SETUP_MARGIN ?= 10
+TOP_ECO_SIGNOFF_HOLD_MARGIN  ?= 5
+TOP_ECO_SIGNOFF_END_ITER     ?= 10
+TOP_ECO_SIGNOFF_SDC          := $(addprefix $(PROJECT)/constraints/,txp_top.sdc txp_top_func.sdc)
+TOP_ECO_SIGNOFF_KNOBS         = TOP_ECO_SIGNOFF_SLEW_MARGIN=$(TOP_ECO_SIGNOFF_SLEW_MARGIN) \
+                                TOP_ECO_SIGNOFF_SETUP_MARGIN=$(TOP_ECO_SIGNOFF_SETUP_MARGIN) \
+                                TOP_ECO_SIGNOFF_HOLD_MARGIN=$(TOP_ECO_SIGNOFF_HOLD_MARGIN) \
+                                TOP_ECO_DRT_END_ITER=$(TOP_ECO_SIGNOFF_END_ITER) \
+                                TOP_ECO_SIGNOFF_SDC='$(TOP_ECO_SIGNOFF_SDC)'
+TOP_ECO_SIGNOFF               = $(TOP) FLOW_VARIANT=eco_signoff NUM_CORES=$(TOP_ECO_SIGNOFF_THREADS)
+
+.PHONY: top-eco-signoff
+top-eco-signoff: $(TOP_WORK)/eco_signoff.done
+
+$(TOP_WORK)/eco_signoff.digest: FORCE
+	$(call digest,$(addprefix $(PROJECT)/flow/txp_top/,eco_signoff.tcl eco_route.tcl clock_measure.tcl) \
+	  $(TOP_ECO_SIGNOFF_SDC) $(PROJECT)/flow/common/asap7.mk,$(TOP_CONFIG),Floorplan Routing Finishing, \
+	  threads=$(TOP_ECO_SIGNOFF_THREADS) $(TOP_ECO_SIGNOFF_KNOBS) dont_use=$(ASAP7_DONT_USE))
+
+# The router must end with no marker: a round that stops at its iteration
+# limit with markers left fails here, with its database kept for a look.
+$(TOP_WORK)/eco_signoff.done: $(TOP_WORK)/trim_vt.done $(TOP_WORK)/eco_signoff.digest
+	rm -rf $(call eco_folders,eco_signoff)
+	mkdir -p $(call eco_folders,eco_signoff)
+	for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_ECO_SIGNOFF_RESULTS)/; done
+	for suffix in odb spef; do cp $(TOP_TRIM_VT_RESULTS)/6_final.$$suffix $(TOP_ECO_SIGNOFF_RESULTS)/6_eco_signoff_in.$$suffix; done
+	cp $(TOP_TRIM_VT_RESULTS)/6_1_fill.sdc $(TOP_ECO_SIGNOFF_RESULTS)/6_eco_signoff_in.sdc
+	$(TOP_ECO_SIGNOFF) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_signoff.tcl RUN_LOG_NAME_STEM=6_0_eco_signoff \
+	  $(TOP_ECO_SIGNOFF_KNOBS)
+	awk '/Number of violations =/ { last = $$NF; sub(/\.$$/, "", last) } END { if (last == "") { print "no router count in the log"; exit 1 } \
+	  if (last != 0) { print "router ended with " last " markers"; exit 1 } }' $(TOP_WORK)/logs/asap7/txp_top/eco_signoff/6_0_eco_signoff.log
+	$(TOP_ECO_SIGNOFF) do-6_report
+	$(TOP_ECO_SIGNOFF) do-gds
 	touch $@
 
 # ============================================================================
