@@ -167,8 +167,10 @@ clock-flat-bad: flat-liberty
 # ============================================================================
 
 # The setup false path from scan_in in func and func_off holds only while
-# every scan input reaches SI pins alone, of flops that ignore SI with SE at 0.
-# The proof reads the final netlists of both levels under each mode's SDC.
+# every scan input reaches SI pins alone, of flops that ignore SI with SE at 0
+# and pass it to no output, and each of their SE pins is driven from scan_en
+# alone. The proof reads the final netlists of both levels under each mode's
+# SDC.
 SCAN_IN_WORK           := $(FLAT_WORK)/scan_in_proof
 SCAN_IN_SCRIPT         := $(PROJECT)/scripts/scan_in_proof.tcl
 SCAN_IN_TIMEOUT        ?= 900
@@ -210,11 +212,15 @@ scan_in_case            = $(call scan_in_session,$(2),$(SCAN_IN_CASES)/$(2).v,$(
 
 # The good case must pass first. Then each damaged case must fail with its own
 # line: a data pin, a data pin behind a gate that scan_en holds, a free scan
-# enable, a clock gate enable, an output port, an unloaded scan input, a
-# next-state function that depends on SI, a latch, a function that OpenSTA
-# cannot parse, an exception that covers one port, a port count that differs
-# and a missing SDC. The gated case is a failure on purpose, because the trace
-# is structural and ignores the constants of the mode.
+# enable, the same enable held at 0 by a constant on its SE pin, an inverted
+# scan enable held at 0 by a constant on the inverter output, an enable with a
+# flop and a tie cell in its fan-in, an enable tied to 0 in the netlist, a
+# clock gate enable, an output port, an unloaded scan input, a next-state
+# function that depends on SI, a latch, scan flops whose SO output follows SI
+# through a function, an arc or a three-state condition, a function that
+# OpenSTA cannot parse, an exception that covers one port, a port count that
+# differs and a missing SDC. The gated case is a failure on purpose, because
+# the trace is structural and ignores the constants of the mode.
 scan-in-proof-bad: $(call flat_sequential,SS)
 	@$(call scan_in_case,scan_in_good,scan_in_good,$(SCAN_IN_CASE_SDC))
 	@! { $(call scan_in_case,scan_in_to_data,scan_in_to_data,$(SCAN_IN_CASE_SDC)); }
@@ -226,6 +232,21 @@ scan-in-proof-bad: $(call flat_sequential,SS)
 	@! { $(call scan_in_case,scan_in_free_enable,scan_in_free_enable,$(SCAN_IN_CASE_SDC)); }
 	@grep -q '^SCAN-IN PROOF FAIL func: SE pin u_flop1/SE is X under the func constants, reached from scan_in\[1\]$$' \
 	  $(FLAT_BAD)/scan_in_free_enable/session.log
+	@! { $(call scan_in_case,scan_in_pin_case,scan_in_free_enable,$(SCAN_IN_CASE_SDC) $(SCAN_IN_CASES)/scan_in_pin_case.sdc); }
+	@grep -q '^SCAN-IN PROOF FAIL func: SE pin u_flop1/SE has fan-in from bist_en, scan_en, not from scan_en alone$$' \
+	  $(FLAT_BAD)/scan_in_pin_case/session.log
+	@grep -q '^SCAN-IN PROOF FAIL func: SE pin u_flop1/SE: get_fanin -trace_arcs all finds bist_en, scan_en, not scan_en alone$$' \
+	  $(FLAT_BAD)/scan_in_pin_case/session.log
+	@! grep -q ' is X under the func constants' $(FLAT_BAD)/scan_in_pin_case/session.log
+	@! { $(call scan_in_case,scan_in_inverted_enable,scan_in_inverted_enable,$(SCAN_IN_CASE_SDC) $(SCAN_IN_CASES)/scan_in_inverted_case.sdc); }
+	@grep -q '^SCAN-IN PROOF FAIL func: SE pin u_flop1/SE is 1 with scan_en at 0 through the functions of its fan-in, reached from scan_in\[1\]$$' \
+	  $(FLAT_BAD)/scan_in_inverted_enable/session.log
+	@! grep -q ' under the func constants, reached from' $(FLAT_BAD)/scan_in_inverted_enable/session.log
+	@! { $(call scan_in_case,scan_in_enable_sources,scan_in_enable_sources,$(SCAN_IN_CASE_SDC)); }
+	@grep -q '^SCAN-IN PROOF FAIL func: SE pin u_flop0/SE has fan-in from scan_en, u_hold/QN (DFFHQNx1_ASAP7_75t_R), u_tie/L (TIELOx1_ASAP7_75t_R), not from scan_en alone$$' \
+	  $(FLAT_BAD)/scan_in_enable_sources/session.log
+	@grep -q '^SCAN-IN PROOF FAIL func: SE pin u_flop1/SE has fan-in from 0 drivers of u_flop1/SE, not from scan_en alone$$' \
+	  $(FLAT_BAD)/scan_in_enable_sources/session.log
 	@! { $(call scan_in_case,scan_in_to_clock_gate,scan_in_to_clock_gate,$(SCAN_IN_CASE_SDC)); }
 	@grep -q '^SCAN-IN PROOF FAIL func: scan_in\[1\] reaches clock gate pin u_gate/ENA (ICGx1_ASAP7_75t_R), not an SI pin$$' \
 	  $(FLAT_BAD)/scan_in_to_clock_gate/session.log
@@ -239,6 +260,20 @@ scan-in-proof-bad: $(call flat_sequential,SS)
 	@grep -q '^SCAN-IN PROOF FAIL func: cell SDF_SI_LEAK: next_state ".*" depends on SI with SE=0' \
 	  $(FLAT_BAD)/scan_in_leaky/session.log
 	@grep -q '^SCAN-IN PROOF FAIL func: cell SCAN_LATCH has 0 ff groups in ' $(FLAT_BAD)/scan_in_leaky/session.log
+	@! { $(call scan_in_case,scan_in_through,scan_in_through,$(SCAN_IN_CASE_SDC), \
+	       SCAN_IN_LIBS='$(call flat_libs,SS) $(SCAN_IN_CASES)/scan_in_through.lib'); }
+	@grep -q '^SCAN-IN PROOF FAIL func: cell SDF_SO_ARC: function "SI" of port SO names SI$$' \
+	  $(FLAT_BAD)/scan_in_through/session.log
+	@grep -q '^SCAN-IN PROOF FAIL func: cell SDF_SO_ARC: timing arc SI -> SO (combinational) is not a setup or hold check on SI$$' \
+	  $(FLAT_BAD)/scan_in_through/session.log
+	@grep -q '^SCAN-IN PROOF FAIL func: cell SDF_SO_BARE: function "SI" of port SO names SI$$' \
+	  $(FLAT_BAD)/scan_in_through/session.log
+	@grep -q '^SCAN-IN PROOF FAIL func: cell SDF_SO_BARE: function "SI" in .*/scan_in_through.lib names SI$$' \
+	  $(FLAT_BAD)/scan_in_through/session.log
+	@grep -q '^SCAN-IN PROOF FAIL func: cell SDF_SO_OPAQUE: timing arc SI -> SO (combinational) is not a setup or hold check on SI$$' \
+	  $(FLAT_BAD)/scan_in_through/session.log
+	@grep -q '^SCAN-IN PROOF FAIL func: cell SDF_SO_ENABLE: three-state enable "SI" of port SO names SI$$' \
+	  $(FLAT_BAD)/scan_in_through/session.log
 	@! { $(call scan_in_case,scan_in_garbled,scan_in_good,$(SCAN_IN_CASE_SDC), \
 	       SCAN_IN_LIBS='$(call flat_libs,SS) $(SCAN_IN_CASES)/scan_in_garbled.lib'); }
 	@grep -q '^SCAN-IN PROOF FAIL func: error: .*scan_in_garbled.lib line [0-9]*, next_state syntax error' \

@@ -143,15 +143,19 @@ proc group_end {text start} {
   error "unbalanced group at character $start"
 }
 
-# The attributes of the ff groups of one cell, as a list of dictionaries.
-proc ff_groups {file cell} {
+proc cell_body {file cell} {
   set text [liberty_text $file]
   set quoted [regsub -all {\W} $cell {\\&}]
   if { ![regexp -indices "\\mcell\\s*\\(\\s*\"?$quoted\"?\\s*\\)\\s*\\\{" $text match] } {
     error "no cell $cell in $file"
   }
   set open [lindex $match 1]
-  set body [string range $text $open [group_end $text $open]]
+  return [string range $text $open [group_end $text $open]]
+}
+
+# The attributes of the ff groups of one cell, as a list of dictionaries.
+proc ff_groups {file cell} {
+  set body [cell_body $file $cell]
   set groups {}
   foreach match [regexp -all -indices -inline {\mff\s*\([^)]*\)\s*\{} $body] {
     set open [lindex $match 1]
@@ -492,8 +496,165 @@ foreach name [lsort [dict keys $cells]] {
 stage functions
 
 # ============================================================================
+# Other uses of SI
+# ============================================================================
+
+# A scan cell can also pass SI to an output of its own (a scan-out pin, for
+# example), and the setup false path would hide that path. No port function or
+# three-state condition may name SI, and every timing arc that OpenSTA holds
+# for the cell may touch SI only as a setup or hold check on it. The Liberty
+# text is searched as well, because OpenSTA keeps no x_function or
+# state_function.
+foreach name [lsort [dict keys $cells]] {
+  set cell [dict get $cells $name]
+  set before [llength $failures]
+  set ports [$cell liberty_port_iterator]
+  while { [$ports has_next] } {
+    set port [$ports next]
+    foreach {kind function} [list function [$port function] "three-state enable" [$port tristate_enable]] {
+      if { [regexp {\mSI\M} $function] } {
+        fail "cell $name: $kind \"$function\" of port [$port name] names SI"
+      }
+    }
+  }
+  $ports finish
+
+  set checks 0
+  foreach arcs [$cell timing_arc_sets] {
+    set from [[$arcs from] name]
+    set to   [[$arcs to] name]
+    if { $from ne "SI" && $to ne "SI" } {
+      continue
+    }
+    if { $to eq "SI" && [$arcs role] in {setup hold} } {
+      incr checks
+      continue
+    }
+    fail "cell $name: timing arc $from -> $to ([$arcs role]) is not a setup or hold check on SI"
+  }
+
+  set file [get_property $cell filename]
+  if { [catch { cell_body $file $name } body] } {
+    fail "cell $name: $body"
+    continue
+  }
+  set attributes 0
+  foreach {-> attribute quoted_value bare_value} [regexp -all -inline \
+      {\m(function|three_state|x_function|state_function)\s*:\s*(?:"([^"]*)"|([^"\s;]+))} $body] {
+    incr attributes
+    if { [regexp {\mSI\M} "$quoted_value$bare_value"] } {
+      fail "cell $name: $attribute \"$quoted_value$bare_value\" in $file names SI"
+    }
+  }
+  if { [llength $failures] == $before } {
+    puts "cell $name: SI in $checks setup and hold arcs only, in none of $attributes function attributes"
+  }
+}
+stage arcs
+
+# ============================================================================
 # Scan enables
 # ============================================================================
+
+# Start points of the fan-in of one pin, traced back through every input of
+# each combinational cell. Ports, outputs of other cells, tie cells, floating
+# inputs and nets without exactly one driver are start points. The second
+# result gives the driver of every pin passed, the third the input pins of
+# every cell output passed.
+proc fanin_trace {pin} {
+  set starts  {}
+  set drivers [dict create]
+  set inputs  [dict create]
+  set loads   [list $pin]
+  while { [llength $loads] } {
+    set load  [lindex $loads 0]
+    set loads [lrange $loads 1 end]
+
+    set found {}
+    set pins [$load connected_pin_iterator]
+    while { [$pins has_next] } {
+      set other [$pins next]
+      if { ![$other is_hierarchical] && [$other is_driver] } {
+        lappend found $other
+      }
+    }
+    $pins finish
+    if { [llength $found] != 1 } {
+      lappend starts "[llength $found] drivers of [get_full_name $load]"
+      continue
+    }
+    set driver [lindex $found 0]
+    set name   [get_full_name $driver]
+    dict set drivers [get_full_name $load] $name
+    if { [dict exists $inputs $name] } {
+      continue
+    }
+    if { [$driver is_top_level_port] } {
+      lappend starts $name
+      continue
+    }
+
+    set instance [$driver instance]
+    set cell     [$instance liberty_cell]
+    set cell_inputs {}
+    if { $cell ne "NULL" && [combinational $cell] } {
+      set ports [$cell liberty_port_iterator]
+      while { [$ports has_next] } {
+        set port [$ports next]
+        if { [sta::liberty_port_direction $port] eq "input" } {
+          lappend cell_inputs [$port name]
+        }
+      }
+      $ports finish
+    }
+    if { ![llength $cell_inputs] } {
+      lappend starts "$name ([get_property $instance ref_name])"
+      continue
+    }
+    dict set inputs $name {}
+    foreach port $cell_inputs {
+      set input [$instance find_pin $port]
+      if { $input eq "NULL" } {
+        lappend starts "floating input [get_full_name $instance]/$port"
+        continue
+      }
+      dict lappend inputs $name $input
+      lappend loads $input
+    }
+  }
+  return [list [lsort -unique $starts] $drivers $inputs]
+}
+
+# Value of a driver in the fan-in with scan_en at 0, from the Liberty
+# functions of the cells alone, so constants set on inner pins play no part.
+proc cone_value {name drivers inputs} {
+  if { $name eq "scan_en" } {
+    return 0
+  }
+  if { [info exists ::cone_values($name)] } {
+    if { $::cone_values($name) eq "loop" } {
+      error "combinational loop through $name"
+    }
+    return $::cone_values($name)
+  }
+  set ::cone_values($name) loop
+  set driver   [sta::find_pin $name]
+  set function [[$driver liberty_port] function]
+  set code     [parse_function $function]
+  set assignment {}
+  foreach input [dict get $inputs $name] {
+    lappend assignment [[$input liberty_port] name] \
+                       [cone_value [dict get $drivers [get_full_name $input]] $drivers $inputs]
+  }
+  set ::cone_values($name) [evaluate $code $assignment]
+  return $::cone_values($name)
+}
+
+if { [get_ports -quiet scan_en] eq "" } {
+  fail "no port scan_en"
+} elseif { [set value [sta::pin_sim_logic_value [sta::find_pin scan_en]]] ne "0" } {
+  fail "port scan_en is $value under the $mode constants"
+}
 
 set held 0
 foreach pin [dict keys $endpoints] {
@@ -503,14 +664,35 @@ foreach pin [dict keys $endpoints] {
     fail "flop [get_full_name $instance] has no SE pin"
     continue
   }
+  set enable_name [get_full_name $enable]
+  set reached [join [dict get $endpoints $pin] {, }]
+
+  lassign [fanin_trace $enable] starts drivers inputs
+  set found [lsort -unique [lmap start [get_fanin -to $enable -flat -startpoints_only -trace_arcs all] {
+    get_full_name $start
+  }]]
+  set before [llength $failures]
+  if { $found ne "scan_en" } {
+    fail "SE pin $enable_name: get_fanin -trace_arcs all finds [join $found {, }], not scan_en alone"
+  }
+  if { $starts ne "scan_en" } {
+    fail "SE pin $enable_name has fan-in from [join $starts {, }], not from scan_en alone"
+  } elseif { [catch { cone_value [dict get $drivers $enable_name] $drivers $inputs } value] } {
+    fail "SE pin $enable_name: $value"
+  } elseif { $value ne "0" } {
+    fail "SE pin $enable_name is $value with scan_en at 0 through the functions of its fan-in, reached from $reached"
+  }
+
   set value [sta::pin_sim_logic_value $enable]
   if { $value ne "0" } {
-    fail "SE pin [get_full_name $enable] is $value under the $mode constants, reached from [join [dict get $endpoints $pin] {, }]"
-    continue
+    fail "SE pin $enable_name is $value under the $mode constants, reached from $reached"
   }
-  incr held
+  if { [llength $failures] == $before } {
+    incr held
+  }
 }
-puts "$held of [dict size $endpoints] SE pins are 0 under the $mode constants"
+puts "$held of [dict size $endpoints] SE pins are driven from scan_en alone and are 0 under the $mode constants"
+stage enables
 
 # ============================================================================
 # Exception
@@ -581,7 +763,7 @@ stage exception
 
 if { ![llength $failures] } {
   puts "SCAN-IN PROOF PASS $mode: [llength $port_names] ports, [dict size $endpoints] endpoints, all SI pins\
-        with SE at 0, [dict size $cells] cells ([join [lsort [dict keys $cells]] {, }]), 1 exception of $width ports"
+        with SE at 0 from scan_en alone, [dict size $cells] cells ([join [lsort [dict keys $cells]] {, }]), 1 exception of $width ports"
 }
 
 } message] } {
