@@ -6,8 +6,8 @@
 # the coalescer's port registers and pins over the slew limit at every corner,
 # on nets that the whole reroute drew longer than the trim stage had judged.
 # This stage repairs them on the routed top and its extraction, and routes
-# only the changed nets again (eco_route.tcl), so the other wires, and the
-# clock tree, stay as sign-off read them.
+# only the nets of changed cells again, so the other wires, and the clock
+# tree, stay as sign-off read them.
 
 set ::flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -187,7 +187,32 @@ report_checks -path_delay min -group_count 3 -format full_clock_expanded -fields
 # The global route fails on overflow by itself, since congestion is not
 # allowed here.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_signoff_congestion.rpt
-eco_route $::env(REPORTS_DIR)/6_eco_signoff_drc.rpt $before {}
+orfs_write_db $::env(RESULTS_DIR)/6_eco_signoff_placed.odb
+
+# Only the nets of new, resized and moved cells lose their wires. The ECO
+# rounds also routed the nets of each changed cell's row neighbours again,
+# which here took in a scan enable net, one of whose SE pins then had no
+# access point (DRT-1231 on u_rd_port.fill_data[52]).
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+set nets [dict values $changed_nets]
+utl::info FLW 1306 "Sign-off ECO: [llength $nets] nets routed again."
+eco_destroy_wires $nets
+set drc_report $::env(REPORTS_DIR)/6_eco_signoff_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $::env(TOP_ECO_DRT_END_ITER) \
+  -drc_report_iter_step 1 -verbose 1
+eco_marker_summary $drc_report $nets
 
 filler_placement $::env(FILL_CELLS)
 global_connect
