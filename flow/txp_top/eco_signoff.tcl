@@ -189,13 +189,19 @@ report_checks -path_delay min -group_count 3 -format full_clock_expanded -fields
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_signoff_congestion.rpt
 orfs_write_db $::env(RESULTS_DIR)/6_eco_signoff_placed.odb
 
-# Only the nets of new, resized and moved cells lose their wires. The ECO
-# rounds also routed the nets of each changed cell's row neighbours again,
-# which here took in a scan enable net, one of whose SE pins then had no
-# access point (DRT-1231 on u_rd_port.fill_data[52]).
+# The nets of new, resized and moved cells lose their wires, and so does
+# every net on an SE pin. The whole route reached the SE pin of
+# u_rd_port.fill_data[52] on its M2 bridge, away from the pin's only access
+# point, and the router stopped when its first iteration came to that net
+# (DRT-1231), also on T15 unchanged and with pin access run first. The scan
+# enable nets are therefore routed again from the pins' access points.
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set enable [$inst findITerm SE]
+  if { $enable ne "NULL" && [$enable getNet] ne "NULL" && [[$enable getNet] getSigType] ne "CLOCK" } {
+    dict set changed_nets [[$enable getNet] getName] [$enable getNet]
+  }
   if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
     continue
   }

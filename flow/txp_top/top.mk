@@ -473,7 +473,7 @@ $(TOP_WORK)/trim_vt.done: $(TOP_WORK)/trim_route.done $(TOP_WORK)/trim_vt.digest
 # and streamed. Every knob is part of the digest: the thread count, the slew
 # and capacitance margin (percent of the limit), the setup and hold margins
 # (ps) and the router's last iteration.
-TOP_ECO_SIGNOFF_THREADS      ?= 12
+TOP_ECO_SIGNOFF_THREADS      ?= 10
 TOP_ECO_SIGNOFF_SLEW_MARGIN  ?= 10
 TOP_ECO_SIGNOFF_SETUP_MARGIN ?= 10
 TOP_ECO_SIGNOFF_HOLD_MARGIN  ?= 5
