@@ -24,7 +24,7 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | clk_core at SS, slice | 1.000 ns, setup slack >= 0 | +4.4 ps, SIGNOFF PASS of the whole slice run | S07, 084f2ef |
-| clk_core at SS, top | 1.000 ns, setup slack >= 0 | whole sign-off run on the final layout: -81.3 ps in func on 25 endpoints (`scan_in[19]` to `u_slice3/scan_in[3]`), -24.3 ps in func_off on 21 (`rst_n` to `u_coalescer.have_first[36]`), met in shift (+22.3 ps); T14 -31.5 ps in func on 1 and -1.3 ps in shift | T15, 1b61de2; T14, 49ed4ed |
+| clk_core at SS, top | 1.000 ns, setup slack >= 0 | whole sign-off run on the final layout with the scan input exception of func and func_off: -24.3 ps in func and func_off on 21 endpoints (`rst_n` to `u_coalescer.have_first[36]`), met in shift (+22.3 ps); without the exception func read -81.3 ps on 25 scan input paths into slice 3 | T15 with f0169c9; T15, 1b61de2 |
 | Hold at SS and FF | >= 0 | slice +2.5 ps at FF, sign-off; top +6.3 ps at FF in every mode, sign-off (T14 -7.3 ps on 16) | S07; T15 |
 | Throughput, 64 x 64 BF16 tile | <= 128 cycles | 128 (row-major, 8 x 4 blocked and swizzled sources) | bench `+test=workload`, 264c669 |
 | Drain read latency | <= 7 cycles | 6 cycles, fixed by design, checked by an RTL assertion | bench, 264c669 |
@@ -43,8 +43,8 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 ## Status
 
 Leonid-TXP is not signed off: the slice is, the top is not. The slice figures above come from commit 084f2ef
-(run S07). The top's figures come from run T15, made with the flow of commit 1b61de2 and judged with the
-configuration of this landing, whose only flow change since 1b61de2 points the final layout at T15's result.
+(run S07). The top's figures come from run T15, made with the flow of commit 1b61de2, and its timing figures from the
+whole sign-off run on T15 with the scan input exception (configuration of f0169c9, `runs/top_t16_excerpt.txt`).
 The other rows come from the runs and commits that they name, and `runs/runs.rst` lists every run. The RTL is frozen at 264c669.
 
 The slice ends in three ECO rounds on its routed database (`make slice-eco`): a repair on the extracted parasitics
@@ -101,6 +101,24 @@ slack and electrical checks alone passes clocks (15 of 15 items) and finds slack
 rows, so the top has two open checks, slack and electrical. The run wrote the top's figures to `runs/signoff.csv`, so its
 record check had nothing to compare.
 
+In func and func_off `scan_en` holds every scan flop on D, so the top now sets a setup false path from `scan_in`
+in those modes (`constraints/txp_top_func.sdc`), which sign-off and flat timing read after `txp_top.sdc`.
+`make scan-in-proof` is its proof on both levels' final netlists: every scan input reaches only SI pins, each
+reached cell's Liberty next-state ignores SI with SE at 0 and carries SI nowhere else, and every reached SE pin
+has `scan_en` alone in its fan-in and is 0. Its 16 damaged cases (`make scan-in-proof-bad`, in CI) each fail with
+their own line. The hand-off Liberty keeps the scan inputs' setup arcs. The whole sign-off run on T15 with the
+exception (`runs/top_t16_excerpt.txt`, `runs/top_t16_eco_signoff.rst`) passes 27 checks and leaves slack open at
+-24.3 ps on the 21 `rst_n` paths alone, and electrical open as before. Its crossings check failed on the scan
+inputs, which it takes as asynchronous once they have no setup check; with a [[crossing]] entry for them the
+crossings check alone passes.
+
+A routed ECO on T15 in the sign-off modes (`make top-eco-signoff`, `flow/txp_top/eco_signoff.tcl`) repairs slew,
+setup and hold on T15's extraction and routes only the changed nets again. In its session it took setup from
+-23.6 to +4.6 ps and the slew misses from 46 pins to 0 with 45 new or resized cells, but the router stopped twice
+in its first iteration on DRT-1231 at `u_rd_port.fill_data[52]/SE`, a pin on no changed net. It stops there on T15
+unchanged as well, since the whole route reached that pin on its M2 bridge away from its only access point, so the
+stage now routes every scan enable net again with the changed nets.
+
 Closed:
 - The specification, interface, integration notes and design review in `doc/`, with the findings of the plan's
   reviews and of the strip change, and the run or check that covers each.
@@ -121,6 +139,9 @@ Closed:
   (estimates from the SRAMs' stated power), the same on T15 as on T12 and T14. The IR maps of VDD and VDD_SW in
   `runs/` are T15's.
 - Setup in func_off at sign-off (T10: -6.1 ps).
+- The scan inputs' setup in func and func_off: a setup false path with its proof on both levels' final netlists
+  (`make scan-in-proof`), whose damaged cases run in CI; the exceptions, sdc, constrained and crossings checks pass
+  with it.
 - Scan stitching of both levels by the project's own script; the slice's four chains flush on its final netlist.
   All 20 chains of the top flush on the final netlist of T15 with the slice netlists inside, with `pwr_off_req` low
   in all 6,334 shift cycles (SCAN PASS, 3,879 s).
@@ -136,20 +157,16 @@ Closed:
 - `make handoff` on T15 and S07: GDS, LEF, Liberty of three corners (one session a corner), netlist, SPEF, SDC
   and UPF of both levels (HANDOFF PASS at both).
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
-  placement, the early runs, the floorplan check and the four-state simulations. It passed on clean clones of
-  1b61de2 and of 4787cde, which points the final layout at T15, with an empty HOME and no other environment than
-  PATH (38 and 42 minutes at one thread a job); the commits after 4787cde change only the records and this file.
+  placement, the early runs, the floorplan check, the four-state simulations and the scan input proof's damaged
+  cases. It passed on clean clones of 1b61de2 and of 4787cde with an empty HOME and no other environment than
+  PATH (38 and 42 minutes at one thread a job); CI on this landing is reported in its note.
 
 Open:
-- Top setup on T15: -81.3 ps in func at SS on 25 endpoints, the scan inputs from the west edge into slice 3 at
-  the east end of the strip (`scan_in[19]` to `u_slice3/scan_in[3]`, after a 500 ps input delay), and -24.3 ps in
-  func_off on 21 `rst_n` paths into the port registers whose leaf (`clock_port_leaf7`) the trim stage moved 76 ps
-  earlier. The reroute drew the H's east arm shorter (its two buffers at 44.3 and 39.4 ps at SS, against 65.3 and
-  58.8 ps in T14), so slice 3's clock pin reads 1,267.2 ps against 1,330.6 ps while the scan data arrive at the
-  same time: the trim stage's scan repeaters, judged on T14's extraction with its late H arm, gained nothing. The
-  scan input budget in func is 500 ps from the mean register arrival for every test input, and the slice's view
-  times `scan_in` against its clock with no regard to `scan_en`; whether that budget, or the scan path's timing in
-  func at all, is what the block needs has not been settled.
+- Top setup on T15 with the scan input exception: -24.3 ps in func and func_off at SS on 21 `rst_n` paths into
+  the port registers whose leaf (`clock_port_leaf7`) the trim stage moved 76 ps earlier. The sign-off ECO that
+  repairs them (with the slew misses) has no routed result yet: its router stopped on DRT-1231 at an SE pin that
+  the whole route reached away from its access point (`runs/top_t16_eco_signoff.rst`).
+- The whole sign-off run with the scan inputs' [[crossing]] entry was not repeated; only its crossings check was.
 - Every ECO stage of the top is judged on an extraction that a whole reroute keeps only in part. The trim stage's
   margins held for hold, shift and clocks, but not for setup (-3.5 ps in its session, -81.3 ps at sign-off, mostly
   from the H arm above) or for slew at FF. Edits that change the clock's wires, or that rest on the H's arrival,
@@ -165,9 +182,10 @@ Open:
 - Electrical on T15: 33 pins over the 320 ps edge limit at SS (up to 461 ps at `_45532_/A`), 22 at TT and 34 at
   FF (T14: 56, 22 and 15). The trim stage's slew repair with a 15% margin took T14's 56 pins to 0 on its
   extraction, and the reroute drew other wires over the limit.
-- Flat timing on T15 with the slice of S07 (`make flat-timing`): func SS setup -125.3 ps on 68 endpoints, the
-  scan inputs into the first scan flops of slice 3 (T14: -107.2 ps on 165), and func_off SS setup -24.4 ps on 21
-  (`rst_n` into the moved port registers). Hold at FF (+3.3 ps) and shift pass.
+- Flat timing on T15 with the slice of S07 and the scan input exception (`make flat-timing`): func SS setup
+  -45.1 ps on 61 endpoints and func_off SS setup -24.4 ps on 21, all `rst_n` paths into the moved port registers
+  (func's budgets count from the mean over the slices' registers as well). Hold at FF and shift pass. Without the
+  exception func read -125.3 ps on 68 scan input paths into slice 3.
 - Flat clock on T15 (`make clock-flat`): insertion up to 666.3 ps at SS at `u_coalescer.read_slot[4]` against
   595 ps, skew 179.2 ps at SS and 133.2 ps at FF against 100 ps (T14: 691.8, 203.8 and 152.1 ps). The coalescer's
   clock routes share their tracks with the bank straps, and the register tap tree's east branch crosses the bank
@@ -249,7 +267,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | Command | What it does |
 |---|---|
 | `.ci/run` | The CI test command: installs missing Debian packages, then `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` on both levels, the floorplan check and the four-state simulations |
+| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` on both levels, the floorplan check, the four-state simulations and the scan input proof's damaged cases |
 | `make slice-place`, `make top-place` | Synthesis, floorplan and placement of each level |
 | `make slice-final`, `make slice-eco` | The slice to GDS, and the three ECO rounds on the routed database |
 | `make top-scan`, `make top-cts`, `make top-route`, `make top-final` | The top's later stages, each from the one before |
@@ -264,6 +282,8 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | `make top-eco-trim` | Late port leaves moved earlier, slow register clock leaves split, long clamp outputs buffered, slew, scan input, setup and hold repair with margins on T14's extraction, ending at a global route |
 | `make top-trim-route` | The trim stage's result routed again as a whole; fails if the router leaves markers |
 | `make top-trim-vt` | Threshold swaps and the bank via clearance on that route; the final top (run T15) |
+| `make top-eco-signoff` | Slew, setup and hold repair on T15 in the sign-off modes, with only the changed and the scan enable nets routed again (no routed result yet) |
+| `make scan-in-proof`, `make scan-in-proof-bad` | Proof of the scan input exception on both levels' final netlists, and its damaged cases |
 | `make top-picture` | The routed picture `runs/txp_top_routed.png` from the final DEF |
 | `make scan-top` | Scan shift simulation of all 20 chains, with the slice netlists inside the top |
 | `make fourstate` | Icarus power-off and reset simulations |
