@@ -247,10 +247,10 @@ CI_JOBS                ?= 4
 
 # The two function runs and the slice flow go side by side, then the checks
 # that need the placed slice, the four-state run and the damaged inputs of the
-# scan input proof.
+# scan input proof and the clamp net check.
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function-slice ci-function-top ci-flow NUM_CORES=$(CI_JOBS)
-	$(MAKE) --no-print-directory ci-early ci-check fourstate scan-in-proof-bad
+	$(MAKE) --no-print-directory ci-early ci-check fourstate scan-in-proof-bad clamp-check-bad
 
 ci-function: ci-function-slice ci-function-top
 
@@ -275,6 +275,7 @@ ci-check: slice-gpl
 -include $(PROJECT)/scripts/flat.mk
 -include $(PROJECT)/scripts/ir.mk
 -include $(PROJECT)/scripts/handoff.mk
+-include $(PROJECT)/scripts/clamp.mk
 
 # ============================================================================
 # Targets that sign-off does not measure
@@ -313,4 +314,4 @@ signoff-top: slice-abstract top-trim-vt
 
 # The scripts read the final databases, so those come first.
 signoff-scripts: slice-eco top-trim-vt
-	$(MAKE) --no-print-directory -k slvt-check scan-slice scan-top fourstate flat-timing clock-flat scan-in-proof ir-sum
+	$(MAKE) --no-print-directory -k slvt-check scan-slice scan-top fourstate flat-timing clock-flat scan-in-proof clamp-check ir-sum

@@ -157,8 +157,8 @@ Closed:
 - `make handoff` on T15 and S07: GDS, LEF, Liberty of three corners (one session a corner), netlist, SPEF, SDC
   and UPF of both levels (HANDOFF PASS at both).
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
-  placement, the early runs, the floorplan check, the four-state simulations and the scan input proof's damaged
-  cases. It passed on clean clones of 1b61de2 and of 4787cde with an empty HOME and no other environment than
+  placement, the early runs, the floorplan check, the four-state simulations and the damaged cases of the scan
+  input proof and the clamp net check. It passed on clean clones of 1b61de2 and of 4787cde with an empty HOME and no other environment than
   PATH (38 and 42 minutes at one thread a job); CI on this landing is reported in its note.
 
 Open:
@@ -167,6 +167,11 @@ Open:
   repairs them (with the slew misses) has no routed result yet: its router stopped on DRT-1231 at an SE pin that
   the whole route reached away from its access point (`runs/top_t16_eco_signoff.rst`).
 - The whole sign-off run with the scan inputs' [[crossing]] entry was not repeated; only its crossings check was.
+- `make clamp-check` fails on T15: the 16 `drain_mask` outputs of each slice (64 pins) reach no clamp, because the
+  coalescer reads its captured mask only in a simulation assertion and synthesis removed the mask registers with
+  their clamps. The other 1,076 clamps each have an A net of exactly the slice pin and the clamp. Either the RTL
+  uses or drops the mask, or the UPF leaves those outputs out; both wait for the next change that synthesizes the
+  top again.
 - Every ECO stage of the top is judged on an extraction that a whole reroute keeps only in part. The trim stage's
   margins held for hold, shift and clocks, but not for setup (-3.5 ps in its session, -81.3 ps at sign-off, mostly
   from the H arm above) or for slew at FF. Edits that change the clock's wires, or that rest on the H's arrival,
@@ -232,7 +237,7 @@ Open:
   named congestion report only when its incremental mode starts with that name, and a report with entries does not
   by itself mean overflow), and it was not seen to fail on a bad input; the tree nets that take a moved chain keep
   their extraction, with no node for the new load; no committed check makes sure that no repair buffers a net
-  between a slice output and its clamp (a session query found all 1,076 clean on the stage's result); its digest,
+  between a slice output and its clamp (`make clamp-check` now does, and finds all 1,076 clamps clean on T15); its digest,
   like those of the earlier ECO stages, leaves out `flow/common/asap7.mk`, the configuration's floorplan section
   and the cells kept out of use; and three of its comments state figures that its log contradicts. The reroute's
   final congestion report lists 10 gcells on the two clones' input nets at a usage of 200 while the router reports
@@ -267,7 +272,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | Command | What it does |
 |---|---|
 | `.ci/run` | The CI test command: installs missing Debian packages, then `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` on both levels, the floorplan check, the four-state simulations and the scan input proof's damaged cases |
+| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` on both levels, the floorplan check, the four-state simulations and the damaged cases of the scan input proof and the clamp net check |
 | `make slice-place`, `make top-place` | Synthesis, floorplan and placement of each level |
 | `make slice-final`, `make slice-eco` | The slice to GDS, and the three ECO rounds on the routed database |
 | `make top-scan`, `make top-cts`, `make top-route`, `make top-final` | The top's later stages, each from the one before |
@@ -284,6 +289,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | `make top-trim-vt` | Threshold swaps and the bank via clearance on that route; the final top (run T15) |
 | `make top-eco-signoff` | Slew, setup and hold repair on T15 in the sign-off modes, with only the changed and the scan enable nets routed again (no routed result yet) |
 | `make scan-in-proof`, `make scan-in-proof-bad` | Proof of the scan input exception on both levels' final netlists, and its damaged cases |
+| `make clamp-check`, `make clamp-check-bad` | Every slice output through exactly one clamp with nothing else on its net, and the check's damaged cases |
 | `make top-picture` | The routed picture `runs/txp_top_routed.png` from the final DEF |
 | `make scan-top` | Scan shift simulation of all 20 chains, with the slice netlists inside the top |
 | `make fourstate` | Icarus power-off and reset simulations |
