@@ -14,7 +14,8 @@ clock gates, 5% derates and 30 ps setup uncertainty in; before the clock tree th
 are estimated from placement. Area is the standard cell area without macros. T13's timing is the repair session's
 estimate before legalization (est., e.), and its DRC figure is the router's count after its 1st iteration. The
 second T15 row is the whole sign-off run on T15 with the scan input exception of func and func_off. T16's timing
-is the sign-off ECO session's estimate after legalization, and its router stopped in its first iteration.
+is the sign-off ECO session's estimate after legalization, and its DRC figure is the router's count after its
+1st iteration, before it stopped in its 3rd.
 
 =========  =======  ==============  =========  ===========  ========  ========  =====  ==========  =====================
 Run        Level    Stage reached   WNS (ps)   TNS (ps)     Hold      Overflow  DRC    Area (um2)  Record
@@ -47,6 +48,6 @@ T13        top      detailed route  +2.0 est.  0 est.       -14.7 e.  n/a       
 T14        top      sign-off        -31.5      -31.5        -7.3      0         0      10,911      top_t14_repair_route
 T15        top      sign-off        -81.3      -385.9       +6.3      0         0      10,976      top_t15_trim
 T15        top      sign-off        -24.3      -182.1       +6.3      0         0      10,976      top_t16_eco_signoff
-T16        top      detailed route  +4.6 est.  0 est.       +6.3 e.   0         n/a    n/a         top_t16_eco_signoff
+T16        top      detailed route  +4.6 est.  0 est.       +6.3 e.   0         1,939  n/a         top_t16_eco_signoff
 B01        bench    RTL             n/a        n/a          n/a       n/a       n/a    n/a         bench_b01_tile_rate
 =========  =======  ==============  =========  ===========  ========  ========  =====  ==========  =====================

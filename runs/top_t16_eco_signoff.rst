@@ -86,17 +86,50 @@ unchanged, on the trim stage's routed result before the threshold swaps, with ``
 route reaches the pin on its M2 bridge at x = 171.553 to 171.585 um, away from the pin's only access point (M1,
 172.557 um), so a router run that takes up that net again finds no access point for it.
 
-The stage therefore routes every net on an SE pin again with the changed nets (422 nets). With that selection
-the router passed the point where it had stopped, and read 5,084 markers at 80% of its first iteration.
+The stage therefore routes every net on an SE pin again with the changed nets (422 nets). A query of T15 finds
+2,955 of its 12,698 SE pins reached by an M2 wire on their bridge, on 333 of the scan enable nets. With that
+selection the router passed the point where it had stopped, and read the markers in the following table, but in
+its third iteration it stopped again on a D pin, which has an M2 shape in the same cell:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_coalescer.line_data\[120\]$_DFFE_PP_/D does not have access point
+
+=========  ======  =====  ===============
+Iteration  0       1      2
+=========  ======  =====  ===============
+Markers    10,032  1,939  stopped at 70%
+=========  ======  =====  ===============
+
+The router's rip-up of nets that no edit touched therefore reaches pins of many cells whose route lies on a pin
+shape away from the access points (SDFHx1 has M2 shapes on D, SE and SI), and routing only chosen nets again
+on T15 cannot be made safe net by net. Iterations took about 20 minutes each at 10 threads with CI beside them.
 
 The whole sign-off run on T15 with the exception (``runs/top_t16_excerpt.txt``) passes 27 checks. Slack and
 electrical are open under their rows, and crossings failed on 16 scan input crossings that it found unlisted,
 since it takes an input without a setup check as asynchronous. With the [[crossing]] entry, a run of the
 crossings check alone passes (7 of 7 items).
 
+CI's early run of the top then failed its exceptions check on the new false path, which matches no path there:
+CI builds the slice's view from its floorplan, before the slice's chains are stitched, so no scan input path
+reaches a slice pin yet. The item is listed as ``early/txp_top:exceptions:paths`` in ``signoff/pending``, with
+which the early run on CI's own build ends SIGNOFF PARTIAL with exceptions open. A guard that named only scan
+inputs with a load was tried and dropped, since the slice pins count as loads without timing arcs.
+
 4 Not Run
 =========
 
-No routed ECO result had been judged when this record was written, so T15 stays the top's final layout. The
-trim stage's whole reroute of the ECO's placement was not tried, since a whole reroute redraws the clock tree's
-wires as well. The whole sign-off run was not repeated with the [[crossing]] entry; only the crossings check was.
+No routed ECO result exists, so T15 stays the top's final layout. The whole reroute of the ECO's placement
+(``6_eco_signoff_placed.odb``, as the trim stage's result was routed) was not tried, since it takes longer than
+was left and redraws the clock tree's wires as well. The whole sign-off run was not repeated with the
+[[crossing]] entry; only the crossings check was.
+
+5 Weaknesses
+============
+
+- ``make top-eco-signoff`` as committed stops in the router (DRT-1231), so it is a stage without a result.
+- The clamp net check (``make clamp-check``), added with this run, finds the 16 ``drain_mask`` outputs of each
+  slice without a clamp. The coalescer reads the captured mask only in a simulation assertion, so synthesis
+  removed the mask registers together with their clamps. The other 1,076 clamps are clean.
+- The flat timing's func budgets count from the mean over the slices' registers as well, so flat setup reads
+  the ``rst_n`` paths 20.8 ps worse than sign-off.

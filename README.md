@@ -116,8 +116,12 @@ A routed ECO on T15 in the sign-off modes (`make top-eco-signoff`, `flow/txp_top
 setup and hold on T15's extraction and routes only the changed nets again. In its session it took setup from
 -23.6 to +4.6 ps and the slew misses from 46 pins to 0 with 45 new or resized cells, but the router stopped twice
 in its first iteration on DRT-1231 at `u_rd_port.fill_data[52]/SE`, a pin on no changed net. It stops there on T15
-unchanged as well, since the whole route reached that pin on its M2 bridge away from its only access point, so the
-stage now routes every scan enable net again with the changed nets.
+unchanged as well, since the whole route reached that pin on its M2 bridge away from its only access point. With
+every scan enable net routed again too (422 nets), the router went from 10,032 markers to 1,939 in two iterations
+and then stopped on the same error at a D pin (`u_coalescer.line_data[120]`), so the stage has no result, and T15
+stays the top's final layout. CI's early run of the top cannot match the new exception to a path, because CI's
+slice view comes from the slice's floorplan before its chains are stitched; that item is listed as
+`early/txp_top:exceptions:paths`.
 
 Closed:
 - The specification, interface, integration notes and design review in `doc/`, with the findings of the plan's
@@ -164,8 +168,10 @@ Closed:
 Open:
 - Top setup on T15 with the scan input exception: -24.3 ps in func and func_off at SS on 21 `rst_n` paths into
   the port registers whose leaf (`clock_port_leaf7`) the trim stage moved 76 ps earlier. The sign-off ECO that
-  repairs them (with the slew misses) has no routed result yet: its router stopped on DRT-1231 at an SE pin that
-  the whole route reached away from its access point (`runs/top_t16_eco_signoff.rst`).
+  repairs them and the slew misses in its session has no routed result: the router stops on DRT-1231 wherever it
+  takes up a net of T15 whose route lies on a pin shape away from the access points (`runs/top_t16_eco_signoff.rst`).
+  Its placement (`6_eco_signoff_placed.odb`) could be routed again as a whole, as the trim stage's was, which was
+  not tried.
 - The whole sign-off run with the scan inputs' [[crossing]] entry was not repeated; only its crossings check was.
 - `make clamp-check` fails on T15: the 16 `drain_mask` outputs of each slice (64 pins) reach no clamp, because the
   coalescer reads its captured mask only in a simulation assertion and synthesis removed the mask registers with
@@ -287,7 +293,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | `make top-eco-trim` | Late port leaves moved earlier, slow register clock leaves split, long clamp outputs buffered, slew, scan input, setup and hold repair with margins on T14's extraction, ending at a global route |
 | `make top-trim-route` | The trim stage's result routed again as a whole; fails if the router leaves markers |
 | `make top-trim-vt` | Threshold swaps and the bank via clearance on that route; the final top (run T15) |
-| `make top-eco-signoff` | Slew, setup and hold repair on T15 in the sign-off modes, with only the changed and the scan enable nets routed again (no routed result yet) |
+| `make top-eco-signoff` | Slew, setup and hold repair on T15 in the sign-off modes, with only the changed and the scan enable nets routed again; its router stops on DRT-1231, so it has no result |
 | `make scan-in-proof`, `make scan-in-proof-bad` | Proof of the scan input exception on both levels' final netlists, and its damaged cases |
 | `make clamp-check`, `make clamp-check-bad` | Every slice output through exactly one clamp with nothing else on its net, and the check's damaged cases |
 | `make top-picture` | The routed picture `runs/txp_top_routed.png` from the final DEF |
