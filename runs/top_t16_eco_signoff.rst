@@ -122,7 +122,8 @@ inputs with a load was tried and dropped, since the slice pins count as loads wi
 No routed ECO result exists, so T15 stays the top's final layout. The whole reroute of the ECO's placement
 (``6_eco_signoff_placed.odb``, as the trim stage's result was routed) was not tried, since it takes longer than
 was left and redraws the clock tree's wires as well. The whole sign-off run was not repeated with the
-[[crossing]] entry; only the crossings check was.
+[[crossing]] entry and the final pending list; a run of the slack, electrical, crossings and exceptions checks
+with them passes crossings and exceptions and finds slack and electrical open under their rows.
 
 5 Weaknesses
 ============

@@ -163,7 +163,9 @@ Closed:
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
   placement, the early runs, the floorplan check, the four-state simulations and the damaged cases of the scan
   input proof and the clamp net check. It passed on clean clones of 1b61de2 and of 4787cde with an empty HOME and no other environment than
-  PATH (38 and 42 minutes at one thread a job); CI on this landing is reported in its note.
+  PATH (38 and 42 minutes at one thread a job), and on a clean clone of 5791460 (47 minutes), in which the top's
+  early run ends SIGNOFF PARTIAL with its exceptions item open under `early/txp_top:exceptions:paths`; the later
+  commits change only the records and this file.
 
 Open:
 - Top setup on T15 with the scan input exception: -24.3 ps in func and func_off at SS on 21 `rst_n` paths into
@@ -172,7 +174,9 @@ Open:
   takes up a net of T15 whose route lies on a pin shape away from the access points (`runs/top_t16_eco_signoff.rst`).
   Its placement (`6_eco_signoff_placed.odb`) could be routed again as a whole, as the trim stage's was, which was
   not tried.
-- The whole sign-off run with the scan inputs' [[crossing]] entry was not repeated; only its crossings check was.
+- The whole sign-off run with the scan inputs' [[crossing]] entry and the final pending list was not repeated; a
+  run of the slack, electrical, crossings and exceptions checks with them passes crossings and exceptions and finds
+  slack and electrical open under their rows (`runs/top_t16_excerpt.txt`).
 - `make clamp-check` fails on T15: the 16 `drain_mask` outputs of each slice (64 pins) reach no clamp, because the
   coalescer reads its captured mask only in a simulation assertion and synthesis removed the mask registers with
   their clamps. The other 1,076 clamps each have an A net of exactly the slice pin and the clamp. Either the RTL
