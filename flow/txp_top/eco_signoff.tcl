@@ -6,8 +6,9 @@
 # the coalescer's port registers and pins over the slew limit at every corner,
 # on nets that the whole reroute drew longer than the trim stage had judged.
 # This stage repairs them on the routed top and its extraction, and routes
-# only the nets of changed cells again, so the other wires, and the clock
-# tree, stay as sign-off read them.
+# only the nets of changed cells and the scan enable nets again, so the other
+# wires, and the clock tree, stay as sign-off read them. Its router stops on
+# DRT-1231 at pins of nets that no edit touched (run T16), so it has no result.
 
 set ::flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
