@@ -1,19 +1,22 @@
 # ============================================================================
-# eco_signoff.tcl  Routed ECO on the final top, in the sign-off modes
+# eco_signoff.tcl  Placement ECO on the final top, in the sign-off modes
 # ============================================================================
 
 # The trim stage's result (run T15) left setup misses on the reset paths into
 # the coalescer's port registers and pins over the slew limit at every corner,
 # on nets that the whole reroute drew longer than the trim stage had judged.
-# This stage repairs them on the routed top and its extraction, and routes
-# only the nets of changed cells and the scan enable nets again, so the other
-# wires, and the clock tree, stay as sign-off read them. Its router stops on
-# DRT-1231 at pins of nets that no edit touched (run T16), so it has no result.
+# This stage repairs them on the routed top and its extraction, timed in func
+# as sign-off times it, and ends at its global route. Routing only the nets
+# of changed cells again did not work: the router stops on DRT-1231 at pins
+# of nets that no edit touched, on T15 unchanged too (run T16). The whole top
+# is therefore routed again from this stage's placement (reroute.tcl, in the
+# signoff_route variant) and its thresholds swapped (eco_vt.tcl, in the
+# signoff_vt variant). The margins are wider than the first trial's (10 ps,
+# 10 percent), since every wire is drawn again after the repair.
 
 set ::flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_signoff_in.odb 6_eco_signoff_in.sdc
-source $::flow_dir/eco_route.tcl
 
 set block [ord::get_db_block]
 
@@ -182,48 +185,11 @@ report_checks -path_delay max -group_count 3 -format full_clock_expanded -fields
 report_checks -path_delay min -group_count 3 -format full_clock_expanded -fields {cap slew} -digits 1
 
 # ----------------------------------------------------------------------------
-# Routing
+# Placed result
 # ----------------------------------------------------------------------------
 
 # The global route fails on overflow by itself, since congestion is not
-# allowed here.
+# allowed here; its report names the placement's hot spots for a look.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_signoff_congestion.rpt
-orfs_write_db $::env(RESULTS_DIR)/6_eco_signoff_placed.odb
-
-# The nets of new, resized and moved cells lose their wires, and so does
-# every net on an SE pin. The whole route reached the SE pin of
-# u_rd_port.fill_data[52] on its M2 bridge, away from the pin's only access
-# point, and the router stopped when its first iteration came to that net
-# (DRT-1231), also on T15 unchanged and with pin access run first. The scan
-# enable nets are therefore routed again from the pins' access points.
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set enable [$inst findITerm SE]
-  if { $enable ne "NULL" && [$enable getNet] ne "NULL" && [[$enable getNet] getSigType] ne "CLOCK" } {
-    dict set changed_nets [[$enable getNet] getName] [$enable getNet]
-  }
-  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-set nets [dict values $changed_nets]
-utl::info FLW 1306 "Sign-off ECO: [llength $nets] nets routed again."
-eco_destroy_wires $nets
-set drc_report $::env(REPORTS_DIR)/6_eco_signoff_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(TOP_ECO_DRT_END_ITER) \
-  -drc_report_iter_step 1 -verbose 1
-eco_marker_summary $drc_report $nets
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_eco_signoff_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_eco_signoff.odb
+file copy -force $::env(RESULTS_DIR)/6_eco_signoff_in.sdc $::env(RESULTS_DIR)/6_eco_signoff.sdc

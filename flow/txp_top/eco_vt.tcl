@@ -21,8 +21,17 @@ foreach corner $::env(CORNERS) {
 # constraints take when they are read, so they follow the parasitics. No
 # parasitics are estimated, since no wire changes and every swapped cell's
 # nets keep their extracted values.
+# TOP_ECO_VT_SDC, when set, lists the constraint files to read in its place,
+# with SIGNOFF_MODE naming the mode (signoff_vt variant: func as sign-off
+# times it, with the functional modes' exceptions).
 set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
+if { [info exists ::env(TOP_ECO_VT_SDC)] && $::env(TOP_ECO_VT_SDC) ne "" } {
+  foreach file $::env(TOP_ECO_VT_SDC) {
+    source $file
+  }
+} else {
+  source $::env(TOP_SDC_FILE)
+}
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min

@@ -195,6 +195,8 @@ TOP_ECO_TRIM_RESULTS     := $(TOP_WORK)/results/asap7/txp_top/eco_trim
 TOP_TRIM_ROUTE_RESULTS   := $(TOP_WORK)/results/asap7/txp_top/trim_route
 TOP_TRIM_VT_RESULTS      := $(TOP_WORK)/results/asap7/txp_top/trim_vt
 TOP_ECO_SIGNOFF_RESULTS  := $(TOP_WORK)/results/asap7/txp_top/eco_signoff
+TOP_SIGNOFF_ROUTE_RESULTS := $(TOP_WORK)/results/asap7/txp_top/signoff_route
+TOP_SIGNOFF_VT_RESULTS   := $(TOP_WORK)/results/asap7/txp_top/signoff_vt
 TOP_FINAL_RESULTS        := $(TOP_TRIM_VT_RESULTS)
 
 .PHONY: top-eco
@@ -468,34 +470,41 @@ $(TOP_WORK)/trim_vt.done: $(TOP_WORK)/trim_route.done $(TOP_WORK)/trim_vt.digest
 # Sign-off ECO
 # ----------------------------------------------------------------------------
 
-# Repairs on the trim stage's final layout in the sign-off modes, of which
-# only the changed nets are routed again (eco_signoff.tcl), then extracted
-# and streamed. Every knob is part of the digest: the thread count, the slew
-# and capacitance margin (percent of the limit), the setup and hold margins
-# (ps) and the router's last iteration.
+# Repairs on the trim stage's final layout in the sign-off modes
+# (eco_signoff.tcl), judged at the stage's global route; the whole top is
+# then routed again from its placement (signoff_route variant, reroute.tcl),
+# since a route of only the changed nets stopped on DRT-1231 (run T16), and
+# swapped to other thresholds in the same modes (signoff_vt variant,
+# eco_vt.tcl). Every knob is part of its stage's digest: the thread count,
+# the slew and capacitance margin (percent of the limit), the setup and hold
+# margins (ps), the router's last iteration and the threshold stage's hold
+# target and constraints.
 TOP_ECO_SIGNOFF_THREADS      ?= 10
-TOP_ECO_SIGNOFF_SLEW_MARGIN  ?= 10
-TOP_ECO_SIGNOFF_SETUP_MARGIN ?= 10
+TOP_ECO_SIGNOFF_SLEW_MARGIN  ?= 20
+TOP_ECO_SIGNOFF_SETUP_MARGIN ?= 20
 TOP_ECO_SIGNOFF_HOLD_MARGIN  ?= 5
-TOP_ECO_SIGNOFF_END_ITER     ?= 10
 TOP_ECO_SIGNOFF_SDC          := $(addprefix $(PROJECT)/constraints/,txp_top.sdc txp_top_func.sdc)
 TOP_ECO_SIGNOFF_KNOBS         = TOP_ECO_SIGNOFF_SLEW_MARGIN=$(TOP_ECO_SIGNOFF_SLEW_MARGIN) \
                                 TOP_ECO_SIGNOFF_SETUP_MARGIN=$(TOP_ECO_SIGNOFF_SETUP_MARGIN) \
                                 TOP_ECO_SIGNOFF_HOLD_MARGIN=$(TOP_ECO_SIGNOFF_HOLD_MARGIN) \
-                                TOP_ECO_DRT_END_ITER=$(TOP_ECO_SIGNOFF_END_ITER) \
                                 TOP_ECO_SIGNOFF_SDC='$(TOP_ECO_SIGNOFF_SDC)'
+TOP_SIGNOFF_VT_KNOBS          = TOP_ECO_VT_HOLD_TARGET=$(TOP_ECO_VT_HOLD_TARGET) \
+                                TOP_ECO_VT_SDC='$(TOP_ECO_SIGNOFF_SDC)' SIGNOFF_MODE=func
 TOP_ECO_SIGNOFF               = $(TOP) FLOW_VARIANT=eco_signoff NUM_CORES=$(TOP_ECO_SIGNOFF_THREADS)
+TOP_SIGNOFF_ROUTE             = $(TOP) FLOW_VARIANT=signoff_route NUM_CORES=$(TOP_REROUTE_THREADS) \
+                                TOP_REROUTE_END_ITER=$(TOP_REROUTE_END_ITER)
+TOP_SIGNOFF_VT                = $(TOP) FLOW_VARIANT=signoff_vt $(TOP_SIGNOFF_VT_KNOBS)
 
-.PHONY: top-eco-signoff
-top-eco-signoff: $(TOP_WORK)/eco_signoff.done
+.PHONY: top-eco-signoff top-signoff-route top-signoff-vt
+top-eco-signoff:   $(TOP_WORK)/eco_signoff.done
+top-signoff-route: $(TOP_WORK)/signoff_route.done
+top-signoff-vt:    $(TOP_WORK)/signoff_vt.done
 
 $(TOP_WORK)/eco_signoff.digest: FORCE
-	$(call digest,$(addprefix $(PROJECT)/flow/txp_top/,eco_signoff.tcl eco_route.tcl clock_measure.tcl) \
+	$(call digest,$(addprefix $(PROJECT)/flow/txp_top/,eco_signoff.tcl clock_measure.tcl) \
 	  $(TOP_ECO_SIGNOFF_SDC) $(PROJECT)/flow/common/asap7.mk,$(TOP_CONFIG),Floorplan Routing Finishing, \
 	  threads=$(TOP_ECO_SIGNOFF_THREADS) $(TOP_ECO_SIGNOFF_KNOBS) dont_use=$(ASAP7_DONT_USE))
 
-# The router must end with no marker: a round that stops at its iteration
-# limit with markers left fails here, with its database kept for a look.
 $(TOP_WORK)/eco_signoff.done: $(TOP_WORK)/trim_vt.done $(TOP_WORK)/eco_signoff.digest
 	rm -rf $(call eco_folders,eco_signoff)
 	mkdir -p $(call eco_folders,eco_signoff)
@@ -504,10 +513,39 @@ $(TOP_WORK)/eco_signoff.done: $(TOP_WORK)/trim_vt.done $(TOP_WORK)/eco_signoff.d
 	cp $(TOP_TRIM_VT_RESULTS)/6_1_fill.sdc $(TOP_ECO_SIGNOFF_RESULTS)/6_eco_signoff_in.sdc
 	$(TOP_ECO_SIGNOFF) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_signoff.tcl RUN_LOG_NAME_STEM=6_0_eco_signoff \
 	  $(TOP_ECO_SIGNOFF_KNOBS)
+	touch $@
+
+# The reroute must end with no router marker: one that stops at its iteration
+# limit with markers left fails here, with its database kept for a look.
+$(TOP_WORK)/signoff_route.digest: FORCE
+	$(call digest,$(PROJECT)/flow/txp_top/reroute.tcl $(PROJECT)/flow/common/connect_supplies.tcl,$(TOP_CONFIG),Floorplan Routing Finishing, \
+	  threads=$(TOP_REROUTE_THREADS) end_iter=$(TOP_REROUTE_END_ITER))
+
+$(TOP_WORK)/signoff_route.done: $(TOP_WORK)/eco_signoff.done $(TOP_WORK)/signoff_route.digest
+	rm -rf $(call eco_folders,signoff_route)
+	mkdir -p $(call eco_folders,signoff_route)
+	for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_SIGNOFF_ROUTE_RESULTS)/; done
+	cp $(TOP_ECO_SIGNOFF_RESULTS)/6_eco_signoff.odb $(TOP_SIGNOFF_ROUTE_RESULTS)/6_reroute_in.odb
+	cp $(TOP_ECO_SIGNOFF_RESULTS)/6_eco_signoff.sdc $(TOP_SIGNOFF_ROUTE_RESULTS)/6_reroute_in.sdc
+	$(TOP_SIGNOFF_ROUTE) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/reroute.tcl RUN_LOG_NAME_STEM=6_0_reroute
 	awk '/Number of violations =/ { last = $$NF; sub(/\.$$/, "", last) } END { if (last == "") { print "no router count in the log"; exit 1 } \
-	  if (last != 0) { print "router ended with " last " markers"; exit 1 } }' $(TOP_WORK)/logs/asap7/txp_top/eco_signoff/6_0_eco_signoff.log
-	$(TOP_ECO_SIGNOFF) do-6_report
-	$(TOP_ECO_SIGNOFF) do-gds
+	  if (last != 0) { print "router ended with " last " markers"; exit 1 } }' $(TOP_WORK)/logs/asap7/txp_top/signoff_route/6_0_reroute.log
+	$(TOP_SIGNOFF_ROUTE) do-6_report
+	touch $@
+
+$(TOP_WORK)/signoff_vt.digest: FORCE
+	$(call digest,$(addprefix $(PROJECT)/flow/txp_top/,eco_vt.tcl bank_via_clear.tcl) $(TOP_ECO_SIGNOFF_SDC),$(TOP_CONFIG),Finishing, \
+	  $(TOP_SIGNOFF_VT_KNOBS))
+
+$(TOP_WORK)/signoff_vt.done: $(TOP_WORK)/signoff_route.done $(TOP_WORK)/signoff_vt.digest
+	rm -rf $(call eco_folders,signoff_vt)
+	mkdir -p $(call eco_folders,signoff_vt)
+	for file in 1_2_yosys.v 1_synth.sdc; do cp $(TOP_RESULTS)/$$file $(TOP_SIGNOFF_VT_RESULTS)/; done
+	for suffix in odb spef; do cp $(TOP_SIGNOFF_ROUTE_RESULTS)/6_final.$$suffix $(TOP_SIGNOFF_VT_RESULTS)/6_eco_vt_in.$$suffix; done
+	cp $(TOP_SIGNOFF_ROUTE_RESULTS)/6_1_fill.sdc $(TOP_SIGNOFF_VT_RESULTS)/6_eco_vt_in.sdc
+	$(TOP_SIGNOFF_VT) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$(TOP_SIGNOFF_VT) do-6_report
+	$(TOP_SIGNOFF_VT) do-gds
 	touch $@
 
 # ============================================================================
