@@ -309,9 +309,9 @@ signoff:
 signoff-slice: slice-eco
 	$(SIGNOFF) run signoff/txp_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/txp_slice
 
-signoff-top: slice-abstract top-trim-vt
+signoff-top: slice-abstract top-signoff-vt
 	$(SIGNOFF) run signoff/txp_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/txp_top
 
 # The scripts read the final databases, so those come first.
-signoff-scripts: slice-eco top-trim-vt
+signoff-scripts: slice-eco top-signoff-vt
 	$(MAKE) --no-print-directory -k slvt-check scan-slice scan-top fourstate flat-timing clock-flat scan-in-proof clamp-check ir-sum

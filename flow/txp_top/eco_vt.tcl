@@ -112,6 +112,80 @@ for { set pass 1 } { $pass <= 10 } { incr pass } {
   }
 }
 
+# Slew passes
+#
+# The reroute draws some nets longer than the repair before it judged, and the
+# drivers over the slew limit there are small cells with wide setup and hold
+# slack. Each pass moves the driver of every net over the limit at any corner
+# one threshold faster. The hold passes below leave these drivers alone.
+proc slew_violators {} {
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+        lappend pins $name
+      }
+    }
+  }
+  set pins [lsort -unique $pins]
+  if { [sta::max_slew_violation_count] > 0 && [llength $pins] == 0 } {
+    utl::error FLW 797 "ECO: slew violations counted but none read from the report."
+  }
+  return $pins
+}
+
+set slew_fixed [dict create]
+for { set pass 1 } { $pass <= 2 } { incr pass } {
+  set violators [slew_violators]
+  if { [llength $violators] == 0 } {
+    break
+  }
+  set drivers [dict create]
+  foreach name $violators {
+    set load [get_pins -quiet $name]
+    if { [llength $load] == 0 } {
+      utl::warn FLW 799 "ECO: slew violation at $name, which is not a cell pin, left as it is."
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  set changed 0
+  set held 0
+  dict for {name pin} $drivers {
+    set inst [get_cells -of_objects $pin]
+    if { [[sta::sta_to_db_inst $inst] isDoNotTouch] } {
+      continue
+    }
+    if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} [get_property $inst ref_name] -> stem flavour] } {
+      continue
+    }
+    set target [get_lib_cells -quiet */${stem}[dict get $faster $flavour]]
+    if { [llength $target] == 0 } {
+      continue
+    }
+    if { [get_property $pin slack_min] < $hold_floor } {
+      incr held
+      continue
+    }
+    replace_cell $inst [lindex $target 0]
+    dict set swapped_pins $pin 1
+    dict set slew_fixed [get_full_name $inst] 1
+    incr changed
+  }
+  sta::delays_invalid
+  utl::info FLW 798 [format "ECO: slew pass %d, %d pins over the limit, %d drivers one threshold faster, %d held for hold, %d pins left, setup WNS %.2f ps, hold WNS %.2f ps." \
+    $pass [llength $violators] $changed $held [llength [slew_violators]] \
+    [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }]]
+  if { $changed == 0 } {
+    break
+  }
+}
+
 # Hold passes
 #
 # The reroute moves every wire, and T06b read hold at FF 28 ps worse at
@@ -142,7 +216,7 @@ for { set pass 1 } { $pass <= 5 } { incr pass } {
   set changed 0
   dict for {pin setup_slack} $drivers {
     set inst [get_cells -of_objects $pin]
-    if { [[sta::sta_to_db_inst $inst] isDoNotTouch] } {
+    if { [[sta::sta_to_db_inst $inst] isDoNotTouch] || [dict exists $slew_fixed [get_full_name $inst]] } {
       continue
     }
     if { ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [get_property $inst ref_name] -> stem flavour] } {

@@ -184,8 +184,10 @@ eco_folders             = $(foreach kind,results logs reports,$(TOP_WORK)/$(kind
 # threshold swaps that keep the layout (eco_vt.tcl). The repair stage on that
 # result (eco_repair.tcl) is routed again as a whole too, since its router on
 # only the changed nets did not converge (run T13), and so is the trim stage
-# on that result (eco_trim.tcl), whose threshold swaps give the top's final
-# layout, which sign-off, flat timing, scan and the hand-off read.
+# on that result (eco_trim.tcl) and the sign-off ECO on the trim stage's
+# threshold swaps (eco_signoff.tcl). The sign-off ECO's threshold swaps give
+# the top's final layout, which sign-off, flat timing, scan and the hand-off
+# read.
 TOP_REROUTE_RESULTS      := $(TOP_WORK)/results/asap7/txp_top/reroute
 TOP_ECO_VT_RESULTS       := $(TOP_WORK)/results/asap7/txp_top/eco_vt
 TOP_ECO_REPAIR_RESULTS   := $(TOP_WORK)/results/asap7/txp_top/eco_repair
@@ -197,7 +199,7 @@ TOP_TRIM_VT_RESULTS      := $(TOP_WORK)/results/asap7/txp_top/trim_vt
 TOP_ECO_SIGNOFF_RESULTS  := $(TOP_WORK)/results/asap7/txp_top/eco_signoff
 TOP_SIGNOFF_ROUTE_RESULTS := $(TOP_WORK)/results/asap7/txp_top/signoff_route
 TOP_SIGNOFF_VT_RESULTS   := $(TOP_WORK)/results/asap7/txp_top/signoff_vt
-TOP_FINAL_RESULTS        := $(TOP_TRIM_VT_RESULTS)
+TOP_FINAL_RESULTS        := $(TOP_SIGNOFF_VT_RESULTS)
 
 .PHONY: top-eco
 top-eco: $(TOP_WORK)/eco.done
