@@ -21,16 +21,16 @@ txp_top,bench_power_to_ns,3538
 txp_top,bench_tile_cycles,128
 txp_top,bench_tile_cycles_blocked,128
 txp_top,bench_tile_cycles_swizzled,128
-txp_top,cell_area_um2,10976.2
+txp_top,cell_area_um2,10984.9
 txp_top,core_area_um2,91514.1
 txp_top,die_area_um2,93374.1
 txp_top,excepted_endpoints,2222
 txp_top,exceptions,11
-txp_top,hold_slack_ns,0.006326
+txp_top,hold_slack_ns,0.004116
 txp_top,max_delays_ns,1
 txp_top,period_ns,1
-txp_top,power_mw,373.634
-txp_top,setup_slack_ns,-0.024317
+txp_top,power_mw,373.655
+txp_top,setup_slack_ns,0.007599
 txp_top,synth_cells,46209
 txp_top,timed_endpoints,83967
-txp_top,wire_length_um,848164
+txp_top,wire_length_um,846427
