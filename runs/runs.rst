@@ -49,5 +49,6 @@ T14        top      sign-off        -31.5      -31.5        -7.3      0         
 T15        top      sign-off        -81.3      -385.9       +6.3      0         0      10,976      top_t15_trim
 T15        top      sign-off        -24.3      -182.1       +6.3      0         0      10,976      top_t16_eco_signoff
 T16        top      detailed route  +4.6 est.  0 est.       +6.3 e.   0         1,939  n/a         top_t16_eco_signoff
+T17        top      sign-off        +7.6       0            +4.1      0         0      10,985      top_t17_signoff_route
 B01        bench    RTL             n/a        n/a          n/a       n/a       n/a    n/a         bench_b01_tile_rate
 =========  =======  ==============  =========  ===========  ========  ========  =====  ==========  =====================
