@@ -106,9 +106,10 @@ Closed:
   and UPF of both levels (HANDOFF PASS at both).
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
   placement, the early runs, the floorplan check, the four-state simulations and the damaged cases of the scan
-  input proof and the clamp net check. It passed on clean clones of 5791460 and 8b3f258
-  with an empty HOME and no other environment than PATH (47 minutes at one thread a job); the later commits
-  change the top's final stages, the sign-off configuration, the pending list, the records and this file.
+  input proof and the clamp net check. It passed on clean clones of 8b3f258 and 263bd30
+  with an empty HOME and no other environment than PATH (46 and 47 minutes at one thread a job); the top's early run
+  ends SIGNOFF PARTIAL with its exceptions item open under `early/txp_top:exceptions:paths`. The later commits
+  change only the records and this file.
 
 Open:
 - Electrical on T17: `u_slice3/fill_data[282]` at 356.8 ps at SS, 345.9 ps at TT and 340.8 ps at FF against
