@@ -250,7 +250,7 @@ CI_JOBS                ?= 4
 # scan input proof and the clamp net check.
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function-slice ci-function-top ci-flow NUM_CORES=$(CI_JOBS)
-	$(MAKE) --no-print-directory ci-early ci-check fourstate scan-in-proof-bad clamp-check-bad
+	$(MAKE) --no-print-directory ci-early ci-check fourstate scan-in-proof-bad clamp-check-bad eco-result-bad
 
 ci-function: ci-function-slice ci-function-top
 

@@ -16,7 +16,8 @@
 #
 # A second round runs this script on the first round's final layout (run
 # T17) in the eco_final, final_route and final_vt variants, with a wider
-# slew margin; see flow/txp_top/top.mk, section "Sign-off ECO, second round".
+# slew and capacitance margin (flow/txp_top/top.mk, "Sign-off ECO, second
+# round").
 
 set ::flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -175,9 +176,10 @@ repair_paths "first pass"
 
 # Legalization moves the new cells off the spots that the repair timed, which
 # cost up to 16 ps on the isolation paths in a trial, so the paths are
-# repaired once more on the legal placement. Slew is repaired there too: in
-# the second round's first session a repeater moved 8 um by legalization left
-# u_slice3/fill_data[257] at 325 ps against 320 ps.
+# repaired once more on the legal placement. Slew is repaired there too,
+# since in the second round's first session u_slice3/fill_data[257] read
+# 325 ps against 320 ps after a legalization that moved new cells by up to
+# 8 um.
 legalize "first pass legalized"
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 report_step "second pass, slew repaired"

@@ -519,6 +519,7 @@ $(TOP_WORK)/eco_signoff.done: $(TOP_WORK)/trim_vt.done $(TOP_WORK)/eco_signoff.d
 	cp $(TOP_TRIM_VT_RESULTS)/6_1_fill.sdc $(TOP_ECO_SIGNOFF_RESULTS)/6_eco_signoff_in.sdc
 	$(TOP_ECO_SIGNOFF) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_signoff.tcl RUN_LOG_NAME_STEM=6_0_eco_signoff \
 	  $(TOP_ECO_SIGNOFF_KNOBS)
+	awk -f $(PROJECT)/flow/txp_top/eco_result.awk $(TOP_WORK)/logs/asap7/txp_top/eco_signoff/6_0_eco_signoff.log
 	touch $@
 
 # The reroute must end with no router marker: one that stops at its iteration
@@ -554,20 +555,45 @@ $(TOP_WORK)/signoff_vt.done: $(TOP_WORK)/signoff_route.done $(TOP_WORK)/signoff_
 	$(TOP_SIGNOFF_VT) do-gds
 	touch $@
 
+# Bad inputs of the session check, each with the reason that it must give.
+ECO_RESULT       = awk -f $(PROJECT)/flow/txp_top/eco_result.awk
+ECO_RESULT_CASES = $(PROJECT)/tests/cases/eco_result
+ECO_RESULT_BAD   = $(TOP_WORK)/eco_result_bad
+
+.PHONY: eco-result-bad
+eco-result-bad:
+	rm -rf $(ECO_RESULT_BAD) && mkdir -p $(ECO_RESULT_BAD)
+	$(ECO_RESULT) $(ECO_RESULT_CASES)_clean.log
+	! $(ECO_RESULT) $(ECO_RESULT_CASES)_slew.log >$(ECO_RESULT_BAD)/slew.txt
+	grep '^ECO ended with setup 21.3 ps, hold 5.5 ps, 1 slew pins$$' $(ECO_RESULT_BAD)/slew.txt
+	! $(ECO_RESULT) $(ECO_RESULT_CASES)_setup.log >$(ECO_RESULT_BAD)/setup.txt
+	grep '^ECO ended with setup -0.4 ps' $(ECO_RESULT_BAD)/setup.txt
+	! $(ECO_RESULT) $(ECO_RESULT_CASES)_hold.log >$(ECO_RESULT_BAD)/hold.txt
+	grep 'hold -1.2 ps, 0 slew pins$$' $(ECO_RESULT_BAD)/hold.txt
+	! $(ECO_RESULT) $(ECO_RESULT_CASES)_unlegalized.log >$(ECO_RESULT_BAD)/unlegalized.txt
+	grep '^no legalized figures in the log$$' $(ECO_RESULT_BAD)/unlegalized.txt
+	! $(ECO_RESULT) $(ECO_RESULT_CASES)_garbled.log >$(ECO_RESULT_BAD)/garbled.txt
+	grep '^unparsed: ' $(ECO_RESULT_BAD)/garbled.txt
+	! $(ECO_RESULT) /dev/null >$(ECO_RESULT_BAD)/empty.txt
+	grep '^no legalized figures in the log$$' $(ECO_RESULT_BAD)/empty.txt
+	@echo "eco-result-bad: every bad input failed"
+
 # ----------------------------------------------------------------------------
 # Sign-off ECO, second round
 # ----------------------------------------------------------------------------
 
 # The same three stages on the first round's final layout (run T17), whose
-# sign-off left one slice input over the slew limit at every corner: the
-# wire from a hold buffer beside slice 2 to the same fill bus pin on slice 3
-# (6.7 kOhm, 38 fF), which the first round's global route had judged within
-# its 20 percent margin. Wires drawn again by the whole reroute came out
-# longer than their global routes on the first round's nets, so this round
-# repairs every pin within 30 percent of its limit on the extraction. The
-# setup and hold margins stay at the first round's, which the reroute turned
-# into +7.6 ps and +4.1 ps at sign-off. The stages share the first round's
-# scripts; only their inputs and the slew margin differ.
+# sign-off left one slice input over the slew limit at every corner. Its net
+# runs from a hold buffer below slice 2 to fill_data[282] of slices 2 and 3
+# (6.7 kOhm and 38 fF in T17's extraction). The first round left that net
+# alone, since T15's extraction put it within the 20 percent margin, and the
+# whole reroute drew it longer. This round repairs every pin within 30
+# percent of its slew or capacitance limit on T17's extraction. The setup and
+# hold margins stay at the first round's, which the reroute turned into
+# +7.6 ps and +4.1 ps at sign-off. The stages share the first round's
+# scripts, and only their inputs and the slew and capacitance margin differ.
+# Each ECO session must end with no slew pin and no negative slack
+# (eco_result.awk).
 TOP_ECO_FINAL_SLEW_MARGIN    ?= 30
 TOP_ECO_FINAL_KNOBS           = TOP_ECO_SIGNOFF_SLEW_MARGIN=$(TOP_ECO_FINAL_SLEW_MARGIN) \
                                 TOP_ECO_SIGNOFF_SETUP_MARGIN=$(TOP_ECO_SIGNOFF_SETUP_MARGIN) \
@@ -596,6 +622,7 @@ $(TOP_WORK)/eco_final.done: $(TOP_WORK)/signoff_vt.done $(TOP_WORK)/eco_final.di
 	cp $(TOP_SIGNOFF_VT_RESULTS)/6_1_fill.sdc $(TOP_ECO_FINAL_RESULTS)/6_eco_signoff_in.sdc
 	$(TOP_ECO_FINAL) run RUN_SCRIPT=$(PROJECT)/flow/txp_top/eco_signoff.tcl RUN_LOG_NAME_STEM=6_0_eco_signoff \
 	  $(TOP_ECO_FINAL_KNOBS)
+	awk -f $(PROJECT)/flow/txp_top/eco_result.awk $(TOP_WORK)/logs/asap7/txp_top/eco_final/6_0_eco_signoff.log
 	touch $@
 
 $(TOP_WORK)/final_route.digest: FORCE
