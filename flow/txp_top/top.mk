@@ -563,16 +563,16 @@ ECO_RESULT_BAD   = $(TOP_WORK)/eco_result_bad
 .PHONY: eco-result-bad
 eco-result-bad:
 	rm -rf $(ECO_RESULT_BAD) && mkdir -p $(ECO_RESULT_BAD)
-	$(ECO_RESULT) $(ECO_RESULT_CASES)_clean.log
-	! $(ECO_RESULT) $(ECO_RESULT_CASES)_slew.log >$(ECO_RESULT_BAD)/slew.txt
+	$(ECO_RESULT) $(ECO_RESULT_CASES)_clean.txt
+	! $(ECO_RESULT) $(ECO_RESULT_CASES)_slew.txt >$(ECO_RESULT_BAD)/slew.txt
 	grep '^ECO ended with setup 21.3 ps, hold 5.5 ps, 1 slew pins$$' $(ECO_RESULT_BAD)/slew.txt
-	! $(ECO_RESULT) $(ECO_RESULT_CASES)_setup.log >$(ECO_RESULT_BAD)/setup.txt
+	! $(ECO_RESULT) $(ECO_RESULT_CASES)_setup.txt >$(ECO_RESULT_BAD)/setup.txt
 	grep '^ECO ended with setup -0.4 ps' $(ECO_RESULT_BAD)/setup.txt
-	! $(ECO_RESULT) $(ECO_RESULT_CASES)_hold.log >$(ECO_RESULT_BAD)/hold.txt
+	! $(ECO_RESULT) $(ECO_RESULT_CASES)_hold.txt >$(ECO_RESULT_BAD)/hold.txt
 	grep 'hold -1.2 ps, 0 slew pins$$' $(ECO_RESULT_BAD)/hold.txt
-	! $(ECO_RESULT) $(ECO_RESULT_CASES)_unlegalized.log >$(ECO_RESULT_BAD)/unlegalized.txt
+	! $(ECO_RESULT) $(ECO_RESULT_CASES)_unlegalized.txt >$(ECO_RESULT_BAD)/unlegalized.txt
 	grep '^no legalized figures in the log$$' $(ECO_RESULT_BAD)/unlegalized.txt
-	! $(ECO_RESULT) $(ECO_RESULT_CASES)_garbled.log >$(ECO_RESULT_BAD)/garbled.txt
+	! $(ECO_RESULT) $(ECO_RESULT_CASES)_garbled.txt >$(ECO_RESULT_BAD)/garbled.txt
 	grep '^unparsed: ' $(ECO_RESULT_BAD)/garbled.txt
 	! $(ECO_RESULT) /dev/null >$(ECO_RESULT_BAD)/empty.txt
 	grep '^no legalized figures in the log$$' $(ECO_RESULT_BAD)/empty.txt
