@@ -185,10 +185,10 @@ eco_folders             = $(foreach kind,results logs reports,$(TOP_WORK)/$(kind
 # result (eco_repair.tcl) is routed again as a whole too, since its router on
 # only the changed nets did not converge (run T13), and so is the trim stage
 # on that result (eco_trim.tcl) and the sign-off ECO on the trim stage's
-# threshold swaps (eco_signoff.tcl). The sign-off ECO runs a second time on
-# its own threshold swaps (final variants), and that round's threshold swaps
-# give the top's final layout, which sign-off, flat timing, scan and the
-# hand-off read.
+# threshold swaps (eco_signoff.tcl). The first round's threshold swaps give
+# the top's final layout (run T17), which sign-off, flat timing, scan and the
+# hand-off read. The sign-off ECO's second round on that layout (final
+# variants, run T18) missed setup at sign-off and is not used.
 TOP_REROUTE_RESULTS      := $(TOP_WORK)/results/asap7/txp_top/reroute
 TOP_ECO_VT_RESULTS       := $(TOP_WORK)/results/asap7/txp_top/eco_vt
 TOP_ECO_REPAIR_RESULTS   := $(TOP_WORK)/results/asap7/txp_top/eco_repair
@@ -593,7 +593,9 @@ eco-result-bad:
 # +7.6 ps and +4.1 ps at sign-off. The stages share the first round's
 # scripts, and only their inputs and the slew and capacitance margin differ.
 # Each ECO session must end with no slew pin and no negative slack
-# (eco_result.awk).
+# (eco_result.awk). In run T18 the reroute took the rst_n paths to -21.9 ps
+# at sign-off and left one new slice input over the slew limit at SS, so
+# TOP_FINAL_RESULTS stays on the first round.
 TOP_ECO_FINAL_SLEW_MARGIN    ?= 30
 TOP_ECO_FINAL_KNOBS           = TOP_ECO_SIGNOFF_SLEW_MARGIN=$(TOP_ECO_FINAL_SLEW_MARGIN) \
                                 TOP_ECO_SIGNOFF_SETUP_MARGIN=$(TOP_ECO_SIGNOFF_SETUP_MARGIN) \

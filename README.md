@@ -65,6 +65,13 @@ at 12 threads), and the threshold stage (`make top-signoff-vt`) swaps 56 cells f
 passes took the pins over the limit at SS from 10 to 1. The last pin's driver is already SLVT and its wire needs
 a repeater, which needs another route.
 
+A second round of the sign-off ECO on T17 (run T18, flow of commit 5cdfb42, `runs/top_t18_final_route.rst`) repaired
+every pin within 30% of its slew limit and setup to +21.3 ps in its session, and its whole reroute reached 0
+router markers after 12 iterations. The reroute drew the `rst_n` tree and two slice input nets longer than the
+session had estimated, so a sign-off run of the slack and electrical checks on T18 reads setup -21.9 ps on 30
+`rst_n` paths and one new pin over the slew limit at SS (`u_slice3/fill_data[261]`, 0.357 ns). T18 is not adopted,
+and T17 stays the top's final layout.
+
 In func and func_off `scan_en` holds every scan flop on D, so the top sets a setup false path from `scan_in` in
 those modes (`constraints/txp_top_func.sdc`), which sign-off and flat timing read after `txp_top.sdc`.
 `make scan-in-proof` is its proof on both levels' final netlists: every scan input reaches only SI pins, each
@@ -102,19 +109,23 @@ Closed:
 - The four-state power-off and reset simulations, the UPF, the SLVT share script (8.0% over the block on T17 and
   S07), the floorplan check, the ECO layout check and the clamp net check, each seen to fail on a bad input.
 - Every stage is redone when the content of its inputs changes (with the gaps in the digests listed below).
+- Each sign-off ECO session must end with no slew pin and no negative setup or hold slack
+  (`flow/txp_top/eco_result.awk`), which `make eco-result-bad` tests on six bad inputs in CI.
 - `make handoff` on T17 and S07: GDS, LEF, Liberty of three corners (one session a corner), netlist, SPEF, SDC
   and UPF of both levels (HANDOFF PASS at both).
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
   placement, the early runs, the floorplan check, the four-state simulations and the damaged cases of the scan
-  input proof and the clamp net check. It passed on clean clones of 8b3f258 and 263bd30
-  with an empty HOME and no other environment than PATH (46 and 47 minutes at one thread a job); the top's early run
-  ends SIGNOFF PARTIAL with its exceptions item open under `early/txp_top:exceptions:paths`. The later commits
-  change only the records and this file.
+  input proof, the clamp net check and the ECO session check. It passed on clean clones of 5cdfb42 and 8bb1d62
+  with an empty HOME and no other environment than PATH (45 and 39 minutes at one thread a job). On 4595f84 it
+  failed, because that commit's test inputs of the session check were named `*.log`, which git ignores, and 8bb1d62
+  commits them as `.txt`. The top's early run ends SIGNOFF PARTIAL with its exceptions item open under
+  `early/txp_top:exceptions:paths`. The later commits change only the records, comments and this file.
 
 Open:
 - Electrical on T17: `u_slice3/fill_data[282]` at 356.8 ps at SS, 345.9 ps at TT and 340.8 ps at FF against
   320 ps. Its driver is already SLVT, and its wire needs a repeater. The repeater needs a route, and the router
-  cannot route one net of this design alone (run T16), so it waits for the next stage that routes the top again.
+  cannot route one net of this design alone (run T16). The second sign-off ECO round (T18) buffered it, but its
+  reroute missed setup on the `rst_n` paths and left another slice input over the limit.
 - Flat timing on T17 (`make flat-timing`): func SS setup -20.7 ps on 22 `rst_n` paths into the coalescer's port
   registers, which sign-off reads at +7.6 ps. Flat timing's func budgets count from the mean over the slices'
   registers as well. Registering `rst_n` at the port (design review S6) would take these paths off.
@@ -143,7 +154,10 @@ Open:
   four whole routes takes longer than one session, and a rebuild of the slice from a clean clone was stopped at
   its detailed route for memory.
 - Every ECO stage of the top is judged on an extraction that a whole reroute keeps only in part (T17: 10 nets over
-  the slew limit after a repair with a 20% margin).
+  the slew limit after a repair with a 20% margin; T18: the `rst_n` paths at -21.9 ps where the session's worst
+  path read +21.3 ps, and a BUFx2 from the slew repair left driving 38.5 fF to a slice input).
+- `eco_signoff.tcl` now repairs slew after its first legalization in both rounds, which T17's session did not do,
+  so the first round's stored digest no longer matches its committed script.
 - Mutants at the slice level pass only with the slice's own bench, which does not count at a release. By the top's
   bench alone 22 of 30 are caught (73.3% against 85%) and 16 of 20 in control logic. The 12 survivors are in the
   bank arbiter's pointer, request and replay logic and in the lane map's grant compare, and none can change an
@@ -186,7 +200,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | Command | What it does |
 |---|---|
 | `.ci/run` | The CI test command: installs missing Debian packages, then `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` on both levels, the floorplan check, the four-state simulations and the damaged cases of the scan input proof and the clamp net check |
+| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` on both levels, the floorplan check, the four-state simulations and the damaged cases of the scan input proof, the clamp net check and the ECO session check |
 | `make slice-place`, `make top-place` | Synthesis, floorplan and placement of each level |
 | `make slice-final`, `make slice-eco` | The slice to GDS, and the three ECO rounds on the routed database |
 | `make top-scan`, `make top-cts`, `make top-route`, `make top-final` | The top's later stages, each from the one before |
@@ -204,6 +218,8 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | `make top-eco-signoff` | Slew, setup and hold repair on T15's extraction in the sign-off modes, with margins for a whole reroute, ending at a global route |
 | `make top-signoff-route` | The sign-off ECO's result routed again as a whole; fails if the router leaves markers |
 | `make top-signoff-vt` | Threshold swaps for setup, slew and hold in func, and the bank via clearance, on that route; the final top (run T17) |
+| `make top-eco-final`, `make top-final-route`, `make top-final-vt` | The sign-off ECO's second round on T17 with a 30% slew margin, its whole reroute and threshold swaps (run T18, not adopted) |
+| `make eco-result-bad` | Bad inputs of the ECO session check (`flow/txp_top/eco_result.awk`) |
 | `make scan-in-proof`, `make scan-in-proof-bad` | Proof of the scan input exception on both levels' final netlists, and its damaged cases |
 | `make clamp-check`, `make clamp-check-bad` | Every slice output through exactly one clamp with nothing else on its net, and the check's damaged cases |
 | `make top-picture` | The routed picture `runs/txp_top_routed.png` from the final DEF |
