@@ -73,7 +73,7 @@ Slew pins at SS, TT, FF            1, 1, 1               1, 0, 0
 
 The new slew pin is ``u_slice3/fill_data[261]`` at 0.357 ns at SS. Its driver is a BUFx2 that this round's slew
 repair put on the net (``wire33461``), and the reroute gave its wire 38.5 fF. The worst setup path runs from
-``rst_n`` to ``u_coalescer.have_second[52]``, where the net of ``wire33407``, which this round's setup repair took
+``rst_n`` to ``u_coalescer.have_second[52]``, where the net of ``wire33407``, which this round's repairs took
 from BUFx6f to BUFx10, grew from 27.4 fF to 37.4 fF in the reroute with the same five loads. Its wire then
 took 78.6 ps and its far edge 237 ps at SS. T17 stays the top's final layout, and T18 is not adopted.
 
