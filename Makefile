@@ -261,7 +261,10 @@ ci-function-slice:
 ci-function-top:
 	$(SIGNOFF) run signoff/txp_top.toml -j $(CI_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/top_function
 
-ci-flow: slice-gpl
+# The slice is placed and stitched, so that the top's early run reads a slice
+# view with its scan chains, through which the scan input exception of func
+# and func_off matches its paths.
+ci-flow: slice-scan
 
 ci-early: slice-gpl top-synth
 	$(SIGNOFF) run signoff/txp_slice.toml -j $(NUM_CORES) --early $(SLICE_WORK)/gpl.odb --out $(CI_OUT)/slice_early

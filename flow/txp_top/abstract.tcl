@@ -17,10 +17,10 @@ read_db $::env(ABSTRACT_DB)
 # Stage of the database
 # ---------------------------------------------------------------------------
 # The stage number leads the name of an ORFS result (3_place, 4_cts,
-# 6_final); the slice flow's own copy is named placed.odb.
+# 6_final); the slice flow's own copies are named placed.odb and scanned.odb.
 set name [file rootname [file tail $::env(ABSTRACT_DB)]]
 if { ![regexp {^([0-9])_} $name -> stage] } {
-  set stage [dict get {placed 3 routed 5 final 6} $name]
+  set stage [dict get {placed 3 scanned 3 routed 5 final 6} $name]
 }
 set spef [file rootname $::env(ABSTRACT_DB)].spef
 if { $stage >= 4 } {

@@ -63,12 +63,13 @@ $(TOP_WORK)/final.digest: FORCE
 # ============================================================================
 
 # The views come from the furthest stage of the slice that exists, and
-# among placed copies (the slice flow's own and the ORFS results) from the
-# newest. source.txt names the database. Each corner runs in a session of its own.
+# among placed copies (the slice flow's own before and after scan stitching,
+# and the ORFS results) from the newest. source.txt names the database. Each
+# corner runs in a session of its own.
 ABSTRACT_WORK          := $(BUILD)/txp_slice_abstract
 newest                  = $(if $(1),$(firstword $(shell ls -t $(1))))
 ABSTRACT_DB            ?= $(firstword $(wildcard $(SLICE_ECO_RESULTS)/6_final.odb $(addprefix $(SLICE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)) \
-                            $(call newest,$(wildcard $(SLICE_WORK)/placed.odb $(SLICE_RESULTS)/3_6_place_repair_timing.odb)) \
+                            $(call newest,$(wildcard $(SLICE_WORK)/scanned.odb $(SLICE_WORK)/placed.odb $(SLICE_RESULTS)/3_6_place_repair_timing.odb)) \
                             $(wildcard $(SLICE_RESULTS)/2_floorplan.odb))
 ASAP7_LIB_DIR          := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LIB_NAMES         = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \

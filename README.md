@@ -113,13 +113,13 @@ Closed:
   (`flow/txp_top/eco_result.awk`), which `make eco-result-bad` tests on six bad inputs in CI.
 - `make handoff` on T17 and S07: GDS, LEF, Liberty of three corners (one session a corner), netlist, SPEF, SDC
   and UPF of both levels (HANDOFF PASS at both).
-- CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through global
-  placement, the early runs, the floorplan check, the four-state simulations and the damaged cases of the scan
-  input proof, the clamp net check and the ECO session check. It passed on clean clones of 5cdfb42 and 8bb1d62
-  with an empty HOME and no other environment than PATH (45 and 39 minutes at one thread a job). On 4595f84 it
-  failed, because that commit's test inputs of the session check were named `*.log`, which git ignores, and 8bb1d62
-  commits them as `.txt`. The top's early run ends SIGNOFF PARTIAL with its exceptions item open under
-  `early/txp_top:exceptions:paths`. The later commits change only the records, comments and this file.
+- CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through placement and
+  scan stitching, the early runs, the floorplan check, the four-state simulations and the damaged cases of the scan
+  input proof, the clamp net check and the ECO session check. The top's early run reads a slice view written from
+  the stitched placement, through which the scan input exception matches its paths, and it passes its three
+  checks with nothing pending. CI passed on clean clones of 5cdfb42 and 8bb1d62 with an empty HOME and no other
+  environment than PATH (45 and 39 minutes at one thread a job). On 4595f84 it failed, because that commit's test
+  inputs of the session check were named `*.log`, which git ignores, and 8bb1d62 commits them as `.txt`.
 
 Open:
 - Electrical on T17: `u_slice3/fill_data[282]` at 356.8 ps at SS, 345.9 ps at TT and 340.8 ps at FF against
@@ -138,8 +138,6 @@ Open:
   their clamps. The other 1,076 clamps each have an A net of exactly the slice pin and the clamp. Either the RTL
   uses or drops the mask, or the UPF leaves those outputs out; both wait for the next change that synthesizes the
   top again.
-- CI's early run of the top cannot match the scan input exception to a path, because CI's slice view comes from
-  the slice's floorplan before its chains are stitched (`early/txp_top:exceptions:paths`).
 - The outline is 1.80:1 against about 2:1 (design review S3); a strip of about 70 um has not been tried.
 - `get_lib_cells -quiet` in the top's constraints (design review S5) and `rst_n` through seven cells to a register
   (S6) wait for the next change that synthesizes the top again. The top's synthesis would then also take `-nofsm`,
@@ -200,7 +198,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | Command | What it does |
 |---|---|
 | `.ci/run` | The CI test command: installs missing Debian packages, then `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` on both levels, the floorplan check, the four-state simulations and the damaged cases of the scan input proof, the clamp net check and the ECO session check |
+| `make ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through placement and scan stitching, `signoff run --early` on both levels, the floorplan check, the four-state simulations and the damaged cases of the scan input proof, the clamp net check and the ECO session check |
 | `make slice-place`, `make top-place` | Synthesis, floorplan and placement of each level |
 | `make slice-final`, `make slice-eco` | The slice to GDS, and the three ECO rounds on the routed database |
 | `make top-scan`, `make top-cts`, `make top-route`, `make top-final` | The top's later stages, each from the one before |
