@@ -57,7 +57,7 @@ stored route meets a pin shape away from its access points (runs T13 and T16), s
 two ECO rounds ends at a global route and the top is routed again as a whole, followed by threshold swaps that keep every
 cell's layout. The stages and their make targets are listed under Commands and described in their records.
 
-The last stage is the sign-off ECO (`make top-eco-signoff`, `runs/top_t17_signoff_route.rst`). On T15's
+The final layout comes from the sign-off ECO (`make top-eco-signoff`, `runs/top_t17_signoff_route.rst`). On T15's
 extraction, timed in func with the scan input exception as sign-off times it, it repairs slew with a 20% margin
 and setup with a 20 ps margin (setup -23.6 to +17.6 ps, 46 slew pins to 0, 114 new or resized cells). Its
 placement is routed again as a whole (`make top-signoff-route`, 0 router markers after 9 iterations in 2 h 35 min
@@ -67,7 +67,7 @@ a repeater, which needs another route.
 
 A second round of the sign-off ECO on T17 (run T18, flow of commit 5cdfb42, `runs/top_t18_final_route.rst`) repaired
 every pin within 30% of its slew limit and setup to +21.3 ps in its session, and its whole reroute reached 0
-router markers after 12 iterations. The reroute drew the `rst_n` tree and two slice input nets longer than the
+router markers after 12 iterations. The reroute drew a net of the `rst_n` tree and a slice input net longer than the
 session had estimated, so a sign-off run of the slack and electrical checks on T18 reads setup -21.9 ps on 30
 `rst_n` paths and one new pin over the slew limit at SS (`u_slice3/fill_data[261]`, 0.357 ns). T18 is not adopted,
 and T17 stays the top's final layout.
@@ -117,9 +117,11 @@ Closed:
   scan stitching, the early runs, the floorplan check, the four-state simulations and the damaged cases of the scan
   input proof, the clamp net check and the ECO session check. The top's early run reads a slice view written from
   the stitched placement, through which the scan input exception matches its paths, and it passes its three
-  checks with nothing pending. CI passed on clean clones of 5cdfb42 and 8bb1d62 with an empty HOME and no other
-  environment than PATH (45 and 39 minutes at one thread a job). On 4595f84 it failed, because that commit's test
-  inputs of the session check were named `*.log`, which git ignores, and 8bb1d62 commits them as `.txt`.
+  checks with nothing pending. CI passed on a clean clone of f8da502 with an empty HOME and no other environment
+  than PATH in 13.7 minutes at its default job counts, and on clean clones of 5cdfb42 and 8bb1d62 (45 and 39
+  minutes at one thread a job). On 4595f84 it failed, because that commit's test inputs of the session check were
+  named `*.log`, which git ignores, and 8bb1d62 commits them as `.txt`. The later commits change only the records
+  and this file.
 
 Open:
 - Electrical on T17: `u_slice3/fill_data[282]` at 356.8 ps at SS, 345.9 ps at TT and 340.8 ps at FF against
