@@ -18,13 +18,11 @@ switch -- $mode {
   func {
     set clock      clk_core
     set period     1000
-    set scan_level 0
     set budget     700
   }
   shift {
     set clock      scan_clk
     set period     10000
-    set scan_level 1
     set budget     3000
   }
   default {
@@ -57,10 +55,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Mode
 # ============================================================================
 
-# Scan enable selects the mode: low in func, so the scan muxes pass functional
-# data and the clock gates follow their enables; high in shift, so every flop
-# shifts and every clock gate passes the clock.
-set_case_analysis $scan_level [get_ports scan_en]
+# Scan enable is low in func, so the scan muxes pass functional data and the
+# clock gates follow their enables. In shift it is left free: it switches
+# between shift and capture there, so its paths to every SE pin of the scan
+# flops and clock gates are timed for setup and hold at the shift clock, and
+# so are both inputs of every scan mux.
+if { $mode eq "func" } {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ============================================================================
 # Ports

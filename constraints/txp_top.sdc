@@ -77,8 +77,10 @@ switch -- $mode {
     set_case_analysis 0 [get_ports test_mode]
   }
   shift {
-    # Every flop shifts and every clock gate passes the clock.
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is left free: it switches between shift and capture, so its
+    # paths to every SE pin of the scan flops and clock gates, at both levels,
+    # are timed for setup and hold at the shift clock, and so are both inputs
+    # of every scan mux.
     # The power request is held low, so VDD_SW stays on through test.
     set_case_analysis 1 [get_ports test_mode]
   }
@@ -185,8 +187,9 @@ set_input_delay  {*}$outside -min 0            $test_inputs
 set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0            [get_ports {scan_out[*]}]
 
-# scan_en changes only between shift and capture, at the 100 MHz shift clock.
-# Its setup is timed in shift, so the flow keeps only its hold and does not
+# scan_en changes only between shift and capture, at the 100 MHz shift clock,
+# and shift leaves it free, so its setup and hold are timed there. The flow
+# times it at the functional clock, so it keeps only its hold and does not
 # rebuild the enable tree for a 1 GHz budget.
 if { $mode eq "flow" } {
   set_false_path -setup -from [get_ports scan_en]

@@ -8,6 +8,7 @@ module txp_bank_arb #(
 ) (
     input  logic                              clk_core,
     input  logic                              rst_n,
+    input  logic                              check_enable,
 
     // Queue head and map register
     input  logic                              head_valid,
@@ -200,9 +201,10 @@ module txp_bank_arb #(
         assign write_unit_mask[slot / 4][slot % 4] = |slot_select[slot];
     end
 
-    // An aligned half must leave nothing to replay
+    // An aligned half must leave nothing to replay. check_enable is low until
+    // a reset has defined the arbiter's state.
     always_ff @(posedge clk_core) begin
-        if (rst_n && map_valid && fresh && map_aligned) begin
+        if (check_enable && map_valid && fresh && map_aligned) begin
             assert (grant == pending)
                 else $error("aligned fill half met a bank conflict");
         end

@@ -8,6 +8,7 @@ module txp_fill_queue #(
 ) (
     input  logic                 clk_core,
     input  logic                 rst_n,
+    input  logic                 check_enable,
 
     // Fill port
     input  logic                 fill_valid,
@@ -97,9 +98,10 @@ module txp_fill_queue #(
         end
     end
 
-    // A full queue with a line arriving means the sender ignored its credits
+    // A full queue with a line arriving means the sender ignored its credits.
+    // check_enable is low until a reset has defined the queue's state.
     always_ff @(posedge clk_core) begin
-        if (rst_n) begin
+        if (check_enable) begin
             assert (!(line_valid && count == 3'(DEPTH) && !head_take))
                 else $error("fill queue overflow");
             assert (!(head_take && !head_valid))

@@ -46,6 +46,30 @@ module txp_slice #(
     end
 
     // ------------------------------------------------------------------------
+    // Assertion enable
+    // ------------------------------------------------------------------------
+
+    // The slice's state is defined only after an edge at which reset_n was 0.
+    // reset_n has no reset of its own, so at the first slice clock edge after
+    // power returns it holds any value. The sequencer opens the slice clock
+    // with the rst_n pin at 0, which holds the assertions off at that edge
+    // after a VDD_SW power-off; at power-on of both rails the first edge can
+    // come before the top's reset has defined the pin, and reset_seen, which
+    // is 0 from the start of a simulation and which only an edge with reset_n
+    // at 0 sets, holds them off there. check_enable reaches only assertions,
+    // so synthesis removes it with reset_seen.
+    logic reset_seen = 1'b0;
+    logic check_enable;
+
+    always_ff @(posedge clk_core) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assign check_enable = rst_n && reset_n && reset_seen;
+
+    // ------------------------------------------------------------------------
     // Fill path
     // ------------------------------------------------------------------------
 
@@ -76,6 +100,7 @@ module txp_slice #(
     ) u_fill_queue (
         .clk_core    (clk_core),
         .rst_n       (reset_n),
+        .check_enable(check_enable),
         .fill_valid  (fill_valid),
         .fill_data   (fill_data),
         .fill_info   (fill_info[16:0]),
@@ -111,6 +136,7 @@ module txp_slice #(
     ) u_bank_arb (
         .clk_core        (clk_core),
         .rst_n           (reset_n),
+        .check_enable    (check_enable),
         .head_valid      (head_valid),
         .take            (take),
         .release_line    (release_line),
