@@ -61,7 +61,8 @@
       "+test=stall +seed=17",
       "+test=stall +seed=20",
       "+test=ordering +seed=18",
-      "+test=queue +seed=19"
+      "+test=queue +seed=19",
+      "+test=poweron +seed=21 +verilator+rand+reset+2 +verilator+seed+8"
     ],
     "timescale": "1ns/1ps"
   },

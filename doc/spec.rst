@@ -293,8 +293,12 @@ Mode       Level   Held by case analysis
 =========  ======  =============================================================================
 func       both    scan_en = 0, test_mode = 0
 func_off   top     as func, and the sequencer's isolation enables = 1 and slice clock enables = 0
-shift      both    scan_en = 1, test_mode = 1
+shift      both    test_mode = 1 (top)
 =========  ======  =============================================================================
+
+``scan_en`` is left free in shift, because it switches between shift and capture there. Its paths to the SE pins
+of every scan flop and clock gate at both levels, and both inputs of every scan mux, are timed for setup and hold
+at ``scan_clk``. The slice's timing views keep the setup and hold of its ``scan_en`` pin for the same reason.
 
 In func and func_off the scan inputs reach only the SI pins of scan flops whose SE pins ``scan_en`` holds at 0,
 so the top times their setup in shift alone. Their hold stays timed in every mode in which their flops are clocked. ``make scan-in-proof`` shows this on the final

@@ -24,6 +24,7 @@ module txp_pwr_mgr
   int     rise_time   = 40;     // cycles of rail ramp-up, and of settling after a late acknowledge
   bit     late_ack    = 0;      // acknowledge a request that fell before its acknowledge
   real    skew_ns     = 0.37;   // acknowledge changes this long after the clock edge
+  bit     hold_off    = 0;      // rail kept off with the acknowledge at 1, whatever the request
 
   // ==========================================================================
   // State seen by the bench
@@ -62,6 +63,19 @@ module txp_pwr_mgr
     started        = 0;
     ack_seen       = 0;
   end
+
+  // The rail off and the acknowledge at 1 from before the block's reset, as
+  // after a chip reset that found VDD_SW switched off. The rail stays off
+  // until the bench clears hold_off.
+  task automatic start_off();
+    state          = OFF;
+    rail           = RAIL_OFF;
+    rail_on        = 0;
+    ack_q          = 1;
+    pwr_off_ack    = 1;
+    ack_rise_cycle = txp_cycle;
+    hold_off       = 1;
+  endtask
 
   always @(posedge clk) begin
 
@@ -123,7 +137,7 @@ module txp_pwr_mgr
         end
       end
       OFF: begin
-        if (!pwr_off_req) begin
+        if (!pwr_off_req && !hold_off) begin
           count = 0;
           state = RISING;
         end

@@ -1417,6 +1417,36 @@ module txp_tb;
     wait_idle();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Power-on from an arbitrary state
+  // --------------------------------------------------------------------------
+
+  // Run with the simulator's random start (+verilator+rand+reset+2), which
+  // gives every register of the block an arbitrary value, as at power-on of
+  // both rails. The power manager still holds VDD_SW off with the acknowledge
+  // at 1 through two resets of the block and lowers it after the second
+  // reset's wait, so the sequencer takes the slices through their reset from
+  // the state that power-on left them in (Implementation Specification 6.3
+  // and 6.4). No assertion may fire at any edge, and the first transforms
+  // after power-up must be exact.
+  task automatic test_poweron();
+    watchdog_cycles = 20000;
+    memory_settings(10, 4, 30, 2, 12);
+    #(period_ns / 4.0);
+    u_pwr.start_off();
+    block_reset(8, 0);
+    tick(rng.range(8, 250));
+    block_reset(8, 0);
+    tick(256 + rng.range(0, 40));
+    cfg_read(REG_STATUS);
+    wait_idle();
+    u_pwr.hold_off = 0;
+    wait_slices_on();
+    transfer(random_tensor(64, 64));
+    transfer(tensor(64, 64, 0, ROW_MAJOR, ROW_MAJOR));
+    wait_idle();
+  endtask
+
   initial begin
     rst_n        = 0;
     cmd_valid    = 0;
@@ -1464,6 +1494,7 @@ module txp_tb;
       "edges":    test_edges();
       "reset":    test_reset();
       "power":    test_power();
+      "poweron":  test_poweron();
       "stall":    test_backpressure();
       "ordering": test_ordering();
       "queue":    test_queue();
