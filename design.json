@@ -61,7 +61,7 @@
       "+test=stall +seed=20",
       "+test=ordering +seed=18",
       "+test=queue +seed=19",
-      "+test=poweron +seed=21 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=poweron +seed=21 +verilator+rand+reset+2 +verilator+seed+115"
     ],
     "timescale": "1ns/1ps"
   },

@@ -77,10 +77,8 @@ switch -- $mode {
     set_case_analysis 0 [get_ports test_mode]
   }
   shift {
-    # scan_en is left free: it switches between shift and capture, so its
-    # paths to every SE pin of the scan flops and clock gates, at both levels,
-    # are timed for setup and hold at the shift clock, and so are both inputs
-    # of every scan mux.
+    # scan_en stays free, because it switches between shift and capture.
+    # Its paths to the SE pins of both levels are timed at the shift clock.
     # The power request is held low, so VDD_SW stays on through test.
     set_case_analysis 1 [get_ports test_mode]
   }

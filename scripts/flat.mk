@@ -43,8 +43,8 @@ FLAT_SLICE_ALONE        = FLAT_DESIGN=txp_slice FLAT_PARTITIONS= \
 # ----------------------------------------------------------------------------
 
 # The sequential libraries are copied without the condition on the ICG clock
-# arc. With it, OpenSTA passes no clock edge through a gate whose enable or
-# test enable is held at 1, and shift mode would leave its registers untimed.
+# arc, with which OpenSTA passes no clock edge through a gate whose enable or
+# test enable is held at 1 by case analysis.
 FLAT_LIB_DIR           := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_LIB_NAMES         := AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
                           SIMPLE_%_nldm_211120.lib.gz

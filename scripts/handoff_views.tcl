@@ -27,6 +27,10 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
+# func holds scan_en at 0, which would leave its pin without a check. Shift
+# times it, so the views keep its setup and hold.
+unset_case_analysis [get_ports scan_en]
+
 # The chip supplies the clock's source latency.
 set_clock_latency -source 0 [all_clocks]
 

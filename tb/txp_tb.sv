@@ -1421,14 +1421,10 @@ module txp_tb;
   // Power-on from an arbitrary state
   // --------------------------------------------------------------------------
 
-  // Run with the simulator's random start (+verilator+rand+reset+2), which
-  // gives every register of the block an arbitrary value, as at power-on of
-  // both rails. The power manager still holds VDD_SW off with the acknowledge
-  // at 1 through two resets of the block and lowers it after the second
-  // reset's wait, so the sequencer takes the slices through their reset from
-  // the state that power-on left them in (Implementation Specification 6.3
-  // and 6.4). No assertion may fire at any edge, and the first transforms
-  // after power-up must be exact.
+  // Run with the simulator's random start (+verilator+rand+reset+2), as at
+  // power-on of both rails. The power manager holds VDD_SW off through two
+  // block resets and then acknowledges, so the slices come up from their
+  // power-on state, and no assertion may fire on the way.
   task automatic test_poweron();
     watchdog_cycles = 20000;
     memory_settings(10, 4, 30, 2, 12);

@@ -52,7 +52,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 set freed [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $freed
-set_case_analysis 1 [get_ports scan_en]
+
+# Shift hold, with scan_en free as shift signs it off
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

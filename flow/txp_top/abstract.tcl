@@ -28,10 +28,9 @@ if { $stage >= 4 } {
 }
 
 # The SDC is a copy of the slice's without set_driving_cell, since a driving
-# cell on the clock port would enter every arc of the model. It holds scan_en
-# at 0 in func, which would leave the enable's pin without a check in the
-# views; the top holds scan_en itself in func and func_off and leaves it free
-# in shift, so the views keep the pin's setup and hold.
+# cell on the clock port would enter every arc of the model. Its func mode
+# holds scan_en at 0, which would leave that pin without a check. The top
+# times scan_en in shift, so the views keep its setup and hold.
 read_sdc $::env(ABSTRACT_SDC)
 unset_case_analysis [get_ports scan_en]
 
