@@ -89,6 +89,35 @@ S4    The track figure of the change named no basis.              low       2,07
 S5    ``get_lib_cells -quiet`` in the top's constraints leaves    low       Not fixed yet: the pattern list goes back to     open
       the SRAM derate out without a word when no pattern                    the top's two SRAMs without -quiet, at the next
       matches.                                                              change that synthesizes the top again
-S6    ``rst_n`` reaches a destination generator register          low       Not fixed: the RTL is frozen. Listed as open     open
-      through seven cells, not from a register beside its pin.
+S6    ``rst_n`` reaches a destination generator register          low       Not fixed. A register beside the pin needs a     open
+      through seven cells, not from a register beside its pin.              new synthesis of the top and its whole chain
+====  ==========================================================  ========  ===============================================  ==============================
+
+3 Assertion Enable and Scan Enable
+==================================
+
+Two changes were read against the requirements in the same way. The slice's assertions now wait for a reset to
+define the slice's state, and shift leaves ``scan_en`` free at both levels, so that its paths to the SE pins are
+timed. The findings are listed in the following table.
+
+====  ==========================================================  ========  ===============================================  ==============================
+No.   Failing case                                                Severity  Fix                                              Covered by
+====  ==========================================================  ========  ===============================================  ==============================
+P1    From a random power-on state, the first slice clock edge    medium    The assertions read ``check_enable``, the slice  ``poweron`` from random start
+      checks the fill queue and bank arbiter with ``reset_n``               ``rst_n`` pin, ``reset_n`` and a flag that only  115
+      at 1 and their state undefined (9 of 100 starts fire).                a reset edge sets
+P2    The slice clock can run at the first edge of the top's      medium    The reset flag holds the assertions off there    ``poweron`` from random start
+      reset, with the slice ``rst_n`` pin still undefined, so                                                                115
+      an enable of the pin and ``reset_n`` alone still fires.
+P3    The pin term leaves the first UP_RESET edge after a block   low       None. The term stands for a simulation that      no run
+      reset unchecked, and no bench corrupts the slice's                    corrupts the VDD_SW registers at power-off,
+      registers at power-off, so no run depends on it.                      where the reset flag would be lost too
+P4    The slice flow repaired hold with ``scan_en`` held at 0     medium    The slice ECO's shift hold repair leaves         slice sign-off, shift at FF
+      or 1, so no path from it to an SE pin was repaired                    ``scan_en`` free
+      before shift timed those paths.
+P5    The hand-off Liberty held ``scan_en`` at 0 and had no       low       The views are written with ``scan_en`` free      ``make handoff``
+      check at its pin.
+P6    The top's final layout predates both changes, and the       medium    None yet. The top's chain from synthesis is      open
+      slice views that the top's flow reads now carry a                     longer than one run of the flow
+      ``scan_en`` check, so a make no longer reproduces it.
 ====  ==========================================================  ========  ===============================================  ==============================

@@ -681,6 +681,26 @@ top-report:
 	  -rd lefs="$(TOP_LEFS)" -rd layers="OUTLINE M9" -rd out=$(TOP_WORK)/txp_top_placed.png || status=1; \
 	exit $$status
 
+# Worst setup and hold of the scan_en paths in shift at SS and FF, on a top
+# database of any stage (SCAN_PATHS_DB) with the slice views, or on the slice
+# (SCAN_PATHS_LEVEL=slice). One corner a session.
+SCAN_PATHS_LEVEL       ?= top
+SCAN_PATHS_DB          ?= $(TOP_WORK)/results/asap7/txp_top/base/4_cts.odb
+scan_paths_libs         = $(call abstract_libs,$(1)) \
+                          $(if $(filter top,$(SCAN_PATHS_LEVEL)),$(ASAP7_LIB_DIR)/fakeram7_64x256.lib \
+                          $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ABSTRACT_WORK)/txp_slice_$(2).lib)
+
+.PHONY: scan-enable-paths
+scan-enable-paths:
+	@mkdir -p $(BUILD)/scan_enable_paths
+	for corner in SS:slow FF:fast; do \
+	  PATHS_CORNER=$${corner%%:*} PATHS_DB=$(SCAN_PATHS_DB) PATHS_SDC=$(PROJECT)/constraints/txp_$(SCAN_PATHS_LEVEL).sdc \
+	  PATHS_LIBS="$(call scan_paths_libs,$${corner%%:*},$${corner##*:})" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(TOP_OPENROAD) $(PROJECT)/scripts/scan_enable_paths.tcl \
+	    >$(BUILD)/scan_enable_paths/$(SCAN_PATHS_LEVEL)_$${corner%%:*}.txt 2>&1 || exit 1; \
+	  grep -m3 -E '^scan_en paths|^endpoints reached|slack' $(BUILD)/scan_enable_paths/$(SCAN_PATHS_LEVEL)_$${corner%%:*}.txt; \
+	done
+
 # The routed picture in runs/ (outline, macros and M9), from the final DEF.
 top-picture:
 	klayout -zz -r $(PROJECT)/flow/txp_top/picture.py -rd def=$(TOP_FINAL_RESULTS)/6_final.def \
