@@ -53,8 +53,13 @@ repair_timing -setup -setup_margin 5 -skip_last_gasp
 set freed [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $freed
 
-# Shift hold, with scan_en free as shift signs it off
+# Shift hold, with scan_en free as shift signs it off. The session times func,
+# where the enable's long tree reads hundreds of ps short of setup against the
+# 1 GHz clock, and repair_timing would then refuse hold buffers on it. Its
+# setup is timed in shift at 10 ns, so the session sets it aside, and the
+# enable is held at 0 again right after.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
