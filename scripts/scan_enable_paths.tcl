@@ -37,15 +37,23 @@ if { $built } {
 puts "scan_en paths of $name at $::env(PATHS_CORNER) in shift, $parasitics parasitics"
 set endpoints [get_fanout -from [get_ports scan_en] -endpoints_only]
 set late 0
-set worst 0.0
+set worst ""
 foreach pin $endpoints {
   set slack [get_property $pin slack_min]
-  if { $slack ne "" && $slack < 0 } {
+  if { $slack eq "" } {
+    continue
+  }
+  if { $slack < 0 } {
     incr late
-    set worst [expr {min($worst, $slack)}]
+  }
+  if { $worst eq "" || $slack < $worst } {
+    set worst $slack
   }
 }
-puts "endpoints reached from scan_en: [llength $endpoints], [format {%d with negative hold slack (worst %.1f ps)} $late $worst]"
+if { $worst eq "" } {
+  error "scan_enable_paths.tcl: no endpoint of scan_en has a hold slack"
+}
+puts "endpoints reached from scan_en: [llength $endpoints], [format {%d with negative hold slack, worst hold slack %.1f ps} $late $worst]"
 report_checks -from [get_ports scan_en] -path_delay min -digits 1 -fields {slew capacitance fanout}
 report_checks -from [get_ports scan_en] -path_delay max -digits 1
 report_checks -from [get_ports scan_en] -path_delay min -group_path_count 10 -format end -digits 1
