@@ -25,7 +25,7 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 |---|---|---|---|
 | clk_core at SS, slice | 1.000 ns, setup slack >= 0 | +4.4 ps, SIGNOFF PASS of the whole slice run | S07, 084f2ef |
 | clk_core at SS, top | 1.000 ns, setup slack >= 0 | +7.6 ps in func and func_off, +10.2 ps in shift, whole sign-off run with the scan input exception of func and func_off (T15: -24.3 ps on 21 `rst_n` paths) | T17, 1b8466a |
-| Hold at SS and FF | >= 0 | slice +2.5 ps at FF, sign-off; top +4.1 ps at FF in every mode, sign-off | S07; T17 |
+| Hold at SS and FF | >= 0 | slice +2.5 ps at FF, sign-off; top +4.1 ps at FF in every mode, sign-off; both with `scan_en` held constant, so its paths untimed. `scan_en` in shift at the clock tree stage (`make scan-enable-paths`, estimates): top +0.1 ps at FF; slice -65.7 ps at FF on 197 SE pins before its ECO | S07; T17; T19 and S08, 09f155d |
 | Throughput, 64 x 64 BF16 tile | <= 128 cycles | 128 (row-major, 8 x 4 blocked and swizzled sources) | bench `+test=workload`, 264c669 |
 | Drain read latency | <= 7 cycles | 6 cycles, fixed by design, checked by an RTL assertion | bench, 264c669 |
 | Insertion delay, skew | <= 595 ps, <= 100 ps | flat: insertion up to 652.4 ps at SS (a coalescer SRAM's clock pin) against 595 ps, skew 166.6 ps at SS and 118.7 ps at FF (T15: 666.3, 179.2 and 133.2 ps); port registers within 43.9 ps of their mean at SS, 34.5 ps at TT and 29.6 ps at FF at sign-off against 50 ps; register clock pin slew 40.6 ps at TT against 60 ps | `make clock-flat` and sign-off, T17 |
@@ -42,14 +42,32 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 
 ## Status
 
-Leonid-TXP is not signed off. The slice is signed off (SIGNOFF PASS of its whole run, run S07, commit 084f2ef).
-The top's whole sign-off run on its final layout, run T17 (flow of commit 1b8466a, `runs/top_t17_excerpt.txt`),
-passes 29 checks and leaves electrical open on one pin: `u_slice3/fill_data[282]`, whose edge reads 356.8 ps at SS,
-345.9 ps at TT and 340.8 ps at FF against 320 ps. Setup is met in every mode (+7.6 ps in func and func_off at SS,
-+10.2 ps in shift), and so are hold (+4.1 ps at FF) and the clocks check. The project's own flat clock measurement
-still misses its targets, and flat timing reads 22 `rst_n` paths 20.7 ps short at SS. The other rows of the table
-above come from the runs and commits that they name, and `runs/runs.rst` lists every run with its record. The RTL
-is frozen at 264c669.
+Leonid-TXP is not signed off. Its last whole sign-off runs are S07 for the slice (SIGNOFF PASS, commit 084f2ef)
+and T17 for the top (SIGNOFF OPEN, flow of 1b8466a), and both predate two changes of commit fc43724. The slice's
+assertions now read an enable that stays low until a reset has defined the slice's state, and shift leaves
+`scan_en` free at both levels, so that its paths to the SE pins are timed for setup and hold at the shift clock.
+Neither layout has been signed off with the current files. S07 and T17 held `scan_en` constant in every sign-off
+mode, so their enable paths were never timed at sign-off, and their figures in the table above and below come from
+the runs and commits that they name.
+
+The slice is built again from synthesis with the current files (run S08, `runs/slice_s08_rebuild.rst`).
+It has reached detailed routing, and its ECO rounds and whole sign-off run have not been made yet. On its clock tree
+database `make scan-enable-paths` read 197 SE pins short of hold in shift at FF (worst -65.7 ps) and 97 at SS
+(worst -81.3 ps), because no repair of the slice had timed the enable. The slice ECO's shift hold repair now leaves
+the enable free, with its setup against the 1 GHz clock of the ECO session set aside for that repair alone, and on
+the same database it left no SE pin short (329 hold buffers, an estimate on placement parasitics).
+
+On the top, the committed flow was taken to its clock tree with the current files and S08's views (run T19), where
+all 12,700 endpoints of `scan_en` meet hold in shift at SS and FF (worst +0.1 ps at FF, slice pins included, an
+estimate on placement parasitics), since the top's flow times the enable's hold. The top's chain from there
+through its ECO stages and four whole routes is longer than one session, so T17 stays the top's last layout.
+
+T17's whole sign-off run (`runs/top_t17_excerpt.txt`) passes 29 checks and leaves electrical open on one pin:
+`u_slice3/fill_data[282]`, whose edge reads 356.8 ps at SS, 345.9 ps at TT and 340.8 ps at FF against 320 ps.
+Setup is met in every mode (+7.6 ps in func and func_off at SS, +10.2 ps in shift), and so are hold (+4.1 ps at FF)
+and the clocks check. The project's own flat clock measurement still misses its targets, and flat timing reads 22
+`rst_n` paths 20.7 ps short at SS. `runs/runs.rst` lists every run with its record. The RTL's logic is frozen at
+264c669, and fc43724 changed only the enable of the slice's assertions, which synthesis removes.
 
 The top is routed by the flow (run T07) and then taken through ECO stages on its routed database. The router
 cannot route only a few changed nets on this design, since it stops on DRT-1231 wherever it takes up a net whose
@@ -81,13 +99,17 @@ hand-off Liberty keeps the scan inputs' setup arcs.
 
 Closed:
 - The specification, interface, integration notes and design review in `doc/`, with the findings of the plan's
-  reviews and of the strip change, and the run or check that covers each.
-- RTL of both levels at full size (LANES = 16), frozen, the reference model, and the self-checking testbench with
-  eleven runs, which pass in `signoff run` at both levels. The sustained workload runs at 128 cycles a tile.
-  Coverage and mutants pass at the top in its whole run.
-- Constraints of every mode at both levels, which pass `signoff run --early` at both levels, and the scan input
-  exception of func and func_off with its proof on both levels' final netlists (`make scan-in-proof`).
-- The slice from RTL to GDS, three ECO rounds, and SIGNOFF PASS of its whole run (run S07).
+  reviews, of the strip change and of the assertion enable and free `scan_en`, and the run or check that covers
+  each.
+- RTL of both levels at full size (LANES = 16), the reference model, and the self-checking testbench with twelve
+  runs, which pass in `signoff run` at both levels, with coverage and mutants (CI on 09f155d). The sustained workload runs at 128 cycles a tile.
+  The `poweron` run starts the block from the simulator's random state (random start 115) and takes the slices
+  through their reset with the acknowledge held through two block resets. It fails on the RTL before fc43724.
+- Constraints of every mode at both levels, with `scan_en` free in shift, which pass `signoff run --early` at both
+  levels (on S08's placement and the top's synthesis, with S08's views), and the scan input exception of func and
+  func_off with its proof on both levels' final netlists (`make scan-in-proof`, run on S07 and T17).
+- The slice from RTL to GDS, three ECO rounds, and SIGNOFF PASS of its whole run (run S07, with the constraints
+  and RTL before fc43724).
 - The top from RTL to GDS through its ECO stages, each routed again as a whole with its own threshold swaps, and a
   whole sign-off run on T17 in which every check but electrical passes: lock, size, placement, structure, design,
   equiv, grid, frozen, bench, parasitics, slack, crossings, corners, LVS, macros, routing, power, coverage,
@@ -117,13 +139,21 @@ Closed:
   scan stitching, the early runs, the floorplan check, the four-state simulations and the damaged cases of the scan
   input proof, the clamp net check and the ECO session check. The top's early run reads a slice view written from
   the stitched placement, through which the scan input exception matches its paths, and it passes its three
-  checks with nothing pending. CI passed on a clean clone of f8da502 with an empty HOME and no other environment
-  than PATH in 13.7 minutes at its default job counts, and on clean clones of 5cdfb42 and 8bb1d62 (45 and 39
-  minutes at one thread a job). On 4595f84 it failed, because that commit's test inputs of the session check were
-  named `*.log`, which git ignores, and 8bb1d62 commits them as `.txt`. The later commits change only the records
-  and this file.
+  checks with nothing pending. CI passed on a clean clone of 09f155d with an empty HOME and no other environment
+  than PATH in 55.7 minutes at one thread a job, beside the slice flow (13.7 minutes at its default job counts on
+  f8da502). The later commits change the records, this file and the report script of `make scan-enable-paths`,
+  which CI does not run.
 
 Open:
+- Sign-off with the current files at both levels. S07 and T17 held `scan_en` constant in every sign-off mode, so
+  neither has its enable paths timed at sign-off, and neither was built from the RTL of fc43724.
+  S08 has reached detailed routing, and its ECO rounds, the enable's hold after them and its whole sign-off run
+  are open.
+  The top needs its chain from synthesis again, which is longer than one session (T19 reached its clock tree).
+  `signoff/pending` lists this as `scan_enable_paths`.
+- The `rst_n` pin term of the slice's assertion enable is exercised by no run, since no bench corrupts the slice's
+  registers at a power-off (design review P3). The sign-off command's gate-level runs replace the `poweron` run's
+  random start with their own, which matters little, because netlists carry no assertions.
 - Electrical on T17: `u_slice3/fill_data[282]` at 356.8 ps at SS, 345.9 ps at TT and 340.8 ps at FF against
   320 ps. Its driver is already SLVT, and its wire needs a repeater. The repeater needs a route, and the router
   cannot route one net of this design alone (run T16). The second sign-off ECO round (T18) buffered it, but its
@@ -222,6 +252,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | `make eco-result-bad` | Bad inputs of the ECO session check (`flow/txp_top/eco_result.awk`) |
 | `make scan-in-proof`, `make scan-in-proof-bad` | Proof of the scan input exception on both levels' final netlists, and its damaged cases |
 | `make clamp-check`, `make clamp-check-bad` | Every slice output through exactly one clamp with nothing else on its net, and the check's damaged cases |
+| `make scan-enable-paths` | Worst setup and hold of the `scan_en` paths in shift at SS and FF on a database of any stage (`SCAN_PATHS_DB`, `SCAN_PATHS_LEVEL=slice` for the slice) |
 | `make top-picture` | The routed picture `runs/txp_top_routed.png` from the final DEF |
 | `make scan-top` | Scan shift simulation of all 20 chains, with the slice netlists inside the top |
 | `make fourstate` | Icarus power-off and reset simulations |
