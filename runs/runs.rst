@@ -6,8 +6,9 @@
 Leonid-TXP Runs
 ===================
 
-The RTL is frozen at commit 264c669, the slice's drain output change of run S05. Every later RTL change names the
-report, review finding or failing test that calls for it, and CI runs the coverage check at both levels.
+The RTL's logic is frozen at commit 264c669, the slice's drain output change of run S05. Every later RTL change
+names the report, review finding or failing test that calls for it (fc43724: the bench's ``poweron`` run), and CI
+runs the coverage check at both levels.
 
 Every run that decided something is listed in the following table with its record. Timing is at SS with scan flops,
 clock gates, 5% derates and 30 ps setup uncertainty in; before the clock tree the clocks are ideal and parasitics

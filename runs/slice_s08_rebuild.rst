@@ -63,8 +63,8 @@ is longer than one session.
 3 Progress
 ==========
 
-S08 was run with ``make slice-eco`` at 10 threads through its final stage, and the ECO rounds were then restarted
-at 14 threads. The following table gives the flow's own figures at each stage that it reached.
+S08 runs ``make slice-eco`` at 10 threads, to be restarted at 14 threads for the ECO rounds once its final stage
+is done. The following table gives the flow's own figures at each stage that it has reached.
 
 =======================  ===============================================================
 Stage                    S08
@@ -72,8 +72,20 @@ Stage                    S08
 Synthesis                29,250 logic cells, 4,977 flops, 11 clock gates, 8 SRAMs
 Clock tree               setup +0.7 ps, hold +2.5 ps (after the tree's repair)
 Global route             setup -8.7 ps, TNS -16.3 ps, hold +1.9 ps, no overflow
-Detailed route           in progress at this writing (3,659 violations after 6 iterations)
+Detailed route           1,534 violations after 10 iterations, still running
 =======================  ===============================================================
+
+The detailed route converges slowly. Its violation counts after each iteration were 41,119, 22,671, 22,609,
+8,616, 5,035, 3,659, 2,674, 2,161, 2,002, 1,838 and 1,534, at about 10 minutes an iteration. Most of those left
+after the 10th iteration (742 end-of-line keep-outs, 297 shorts, 218 spacing) lie between x = 60 and 80 um and
+y = 40 and 80 um, where the drain crossbar sits between the SRAM columns. The global route's report names the
+banks' read data nets there, at one track over capacity in several gcells during its overflow iterations, which
+it ended with no overflow. S05 to S07 routed with the same floorplan and the earlier mapping, and whether the
+new mapping alone makes this region harder was not examined.
+
+The sign-off command's rtl and equiv checks pass on S08's clock tree netlist against the current RTL
+(``signoff run --only rtl,equiv`` with a copy of the slice's configuration whose database is ``4_cts.odb``): 16,678
+compare points, of which 44 rest on 20,000 random cycles, and the scan outputs are not compared.
 
 T19 read the slice views that ``make slice-abstract`` wrote from S08's clock tree database, so its slice pins
 carry that stage's timing. Its own figures at the clock tree (setup -392.5 ps, hold -527.2 ps in the flow mode)

@@ -51,7 +51,8 @@ mode, so their enable paths were never timed at sign-off, and their figures in t
 the runs and commits that they name.
 
 The slice is built again from synthesis with the current files (run S08, `runs/slice_s08_rebuild.rst`).
-It has reached detailed routing, and its ECO rounds and whole sign-off run have not been made yet. On its clock tree
+Its detailed route converges slowly (1,534 violations after 10 iterations, most of them where the drain crossbar
+sits between the SRAM columns), and its ECO rounds and whole sign-off run have not been made. On its clock tree
 database `make scan-enable-paths` read 197 SE pins short of hold in shift at FF (worst -65.7 ps) and 97 at SS
 (worst -81.3 ps), because no repair of the slice had timed the enable. The slice ECO's shift hold repair now leaves
 the enable free, with its setup against the 1 GHz clock of the ECO session set aside for that repair alone, and on
@@ -147,9 +148,9 @@ Closed:
 Open:
 - Sign-off with the current files at both levels. S07 and T17 held `scan_en` constant in every sign-off mode, so
   neither has its enable paths timed at sign-off, and neither was built from the RTL of fc43724.
-  S08 has reached detailed routing, and its ECO rounds, the enable's hold after them and its whole sign-off run
-  are open.
-  The top needs its chain from synthesis again, which is longer than one session (T19 reached its clock tree).
+  S08's detailed route had not converged (1,534 violations after 10 iterations), and its ECO rounds, the
+  enable's hold after them and its whole sign-off run are open. The top's chain from its clock tree (T19) through
+  its ECO stages and four whole routes is longer than one session.
   `signoff/pending` lists this as `scan_enable_paths`.
 - The `rst_n` pin term of the slice's assertion enable is exercised by no run, since no bench corrupts the slice's
   registers at a power-off (design review P3). The sign-off command's gate-level runs replace the `poweron` run's
