@@ -17,9 +17,11 @@ only power.
 2 Clock
 =======
 
-``clk_core`` enters at the southwest corner, where the accelerator's clock spine ends. The insertion delay from the
-pin to any register of either level is at most 595 ps at SS, matching the fabric's clock latency, and the skew over
-all registers of both levels is at most 100 ps. In shift mode the same pin carries the 100 MHz scan clock.
+``clk_core`` enters at the southwest corner, where the accelerator's clock spine ends. The targets are an insertion
+delay from the pin to any register of either level of at most 595 ps at SS, matching the fabric's clock latency,
+and a skew over all registers of both levels of at most 100 ps. The final layout misses both: it measures up to
+652.4 ps of insertion at SS and 166.6 ps of skew at SS (118.7 ps at FF), flat over both levels (run T17), and the
+clock spine must be budgeted with these figures. In shift mode the same pin carries the 100 MHz scan clock.
 
 3 Reset
 =======
@@ -52,12 +54,15 @@ during test.
 6 Views
 =======
 
-The hand-off views of each level are its GDS, LEF, Liberty for the slow and fast corners, final netlist, SPEF,
-the constraints of each mode, and the UPF of the top. This release holds the UPF and the constraints. The layouts
-and the views made from them are not released yet, because neither level has passed sign-off. The SRAM macros have
+The hand-off views of each level are its GDS, LEF, Liberty for the slow, typical and fast corners, final netlist,
+SPEF, the constraints of each mode, and the UPF of the top. This release holds the UPF and the constraints. The
+slice has passed sign-off with the constraints that held ``scan_en`` constant in shift (run S07), and the top has
+not (run T17). Neither level has passed it with the current constraints, so the layouts and the views made from
+them are not released yet. The SRAM macros have
 only a typical timing view, so every figure that depends on their timing is an estimate.
 
 The constraints of the top are ``txp_top.sdc``, which takes its mode from ``SIGNOFF_MODE`` (func, func_off or
 shift), and ``txp_top_func.sdc``, which is read after it in func and func_off and removes the setup check of the
 scan inputs there. The top's Liberty views are written in func from ``txp_top.sdc`` alone, so they keep a setup arc
-at every ``scan_in`` pin, which is pessimistic in the functional modes and serves in shift as well.
+at every ``scan_in`` pin, which is pessimistic in the functional modes and serves in shift as well. They are written
+with ``scan_en`` free, so its pin keeps the setup and hold that shift times.

@@ -101,14 +101,16 @@ first ``cmd_last`` after its header.
 
 CFG_WRITE and CFG_READ take effect when their header is accepted and complete at once. DESC, PWR_DOWN and PWR_UP
 enter the command queue, which holds 64 entries, and run one at a time in the order received. A command holds its
-entry until its completion is issued, so the running command counts. ``cmd_ready`` comes from a register and does
-not depend on the beat on the link. It is 0 for every beat while the queue holds 63 or more entries or the
-completion buffer for configuration packets, which holds 4 completions, is full. Configuration packets are accepted while the slices are off, because the queue then
-drains (section 9.2).
+entry until its completion is issued, so the running command counts. A DESC of the right length is always queued,
+and is checked (section 4.4) when it reaches the head of the queue, so INVALID and zero-size descriptors complete in
+queue order and count in STATUS. ``cmd_ready`` comes from a register and does not depend on the beat on the link. It
+is 0 for every beat while the queue is full (64 entries, counting accepted commands that have not entered it yet) or
+the completion buffer for configuration packets, which holds 4 completions besides the one shown on ``cpl_data``, is
+full. Configuration packets are accepted while the slices are off, because the queue then drains (section 9.2).
 
-A rejected packet completes at its ``cmd_last`` beat. Where several faults meet, the status is chosen in this
-order: BAD_LENGTH, then BAD_COMMAND. A packet of an unknown opcode that spans several beats gets one BAD_COMMAND.
-A descriptor is checked in this order: INVALID, then zero size (OK), then SLICES_OFF.
+A rejected packet (BAD_COMMAND or BAD_LENGTH) completes at its ``cmd_last`` beat. Where several faults meet, the
+status is chosen in this order: BAD_LENGTH, then BAD_COMMAND. A packet of an unknown opcode that spans several beats
+gets one BAD_COMMAND. A descriptor is checked in this order: INVALID, then zero size (OK), then SLICES_OFF.
 
 4.2 Descriptor
 --------------
@@ -205,8 +207,25 @@ Code  Name          Meaning
 
 Queued commands complete in the order received. Completions of CFG_WRITE, CFG_READ and rejected packets are
 returned in the order received among themselves, and can overtake the completion of an earlier queued command.
-Between the two groups the order is not specified.
-A DESC completes only after the write response of its last destination line has been received.
+Between the two groups the order is not specified, but when both wait they take turns, so neither waits behind
+more than one completion of the other. A DESC completes only after the write response of its last destination line
+has been received.
+
+The latencies of an idle block with ``cpl_ready`` at 1 are listed in the following table in cycles of ``clk_core``.
+Each is what the RTL does and carries no margin.
+
+==============================================  =================================================================
+Event                                           Latency
+==============================================  =================================================================
+Configuration or rejected packet                Completion shown 3 cycles after its last beat
+PWR_UP with the slices on                       Completion shown 10 cycles after its beat
+PWR_DOWN                                        ``pwr_off_req`` rises 12 cycles after its beat, and the completion
+                                                is shown 6 cycles after ``pwr_off_ack`` rises
+PWR_UP with the slices off                      ``pwr_off_req`` falls 9 cycles after its beat, and the completion is
+                                                shown 23 cycles after ``pwr_off_ack`` falls
+DESC                                            First read 17 to 47 cycles after its last beat, by source layout
+                                                and size
+==============================================  =================================================================
 
 6 Configuration Registers
 =========================
@@ -222,10 +241,12 @@ Address  Name        Type  Reset         Fields
 0x03     SCRATCH     RW    0x0000_0000   Free for software
 =======  ==========  ====  ============  =========================================================
 
-Bits that the table does not name read as 0. ``slices on`` is 1 while the slices are powered, out of reset and not
-isolated. ``busy`` is 1 while a queued command is running. A queued command is counted in ``queued commands`` from
-at most 4 cycles after its last beat is accepted until its completion is issued. The scheduler samples AXI_ATTR when a descriptor
-starts, so a write to it applies from the next descriptor on.
+Bits that the table does not name read as 0. ``slices on`` is 1 while the slices are powered, clocked, out of reset
+and not isolated. ``busy`` is 1 while a queued command is running. A command that waits for the power-up of
+section 9.3 is not running. A queued command is counted in ``queued commands`` from at most 4 cycles after its last
+beat is accepted until its completion leaves the queue for the completion port, which can be while another
+completion still waits on ``cpl_data``. The scheduler samples AXI_ATTR after the previous command's completion is
+issued and before the descriptor's first request, so a write to it applies from the next descriptor on.
 
 7 Operation
 ===========
@@ -241,7 +262,9 @@ the previous descriptor has completed, so every descriptor reads the data that e
 7.2 Reads
 ---------
 
-Every source line that holds at least one unit of the tensor is read exactly once, and no other line is read. The
+Every source line that holds at least one unit of the tensor is read exactly once, and no other line is read. Where
+lines of the tensor share an address (a pitch of 0, or smaller than a block row), the address is read once for each
+line at it. The
 two lines of a two-beat burst lie in one tile half (rows 0 to 31 or rows 32 to 63 of the tile). The order of
 reads is not specified.
 
@@ -353,7 +376,7 @@ with commands that wait for power.
 
 A block reset drives ``pwr_off_req`` to 0 and holds the slices isolated and in reset. The block then waits 256
 cycles, which covers the power manager's response time, and then until the acknowledge is 0. It then runs the
-power-up sequence of section 9.2. Queued descriptors wait while this sequence runs. ``STATUS`` bit 0 rises when it
+power-up sequence of section 9.2. Queued commands wait while this sequence runs. ``STATUS`` bit 0 rises when it
 ends.
 
 9.4 Test Mode
@@ -389,7 +412,7 @@ CFG_READ of STATUS while a command runs            The value of the cycle in whi
 PWR_DOWN or PWR_UP queued behind descriptors       Runs after every earlier descriptor has completed
 DESC queued behind PWR_DOWN                        Completes with SLICES_OFF unless a PWR_UP comes between
 PWR_DOWN while off, PWR_UP while on                Completes at once with OK, no effect
-Queue at 63 or 64 entries                          ``cmd_ready`` is 0 for every beat
+Queue at 64 entries                                ``cmd_ready`` is 0 for every beat
 ``cpl_ready`` held at 0                            Packets are accepted until the completion buffer is full
 Block reset during a power sequence                Section 9.3
 Block reset during AXI4 traffic                    Transactions abandoned by both ends

@@ -2,9 +2,9 @@
 .. spec.rst  Leonid-TXP implementation specification
 .. ============================================================================
 
-=====================================
+=======================================
 Leonid-TXP Implementation Specification
-=====================================
+=======================================
 
 1 Design
 ========
@@ -203,7 +203,8 @@ drain reads pass no arbiter. An assertion in the coalescer checks that every cap
 ---------
 
 The rates in the following table are in lines of 512 bits a cycle. The target is one 64 x 64 BF16 tile every
-128 cycles, which is one line a cycle on each AXI4 port.
+128 cycles, which is one line a cycle on each AXI4 port. The rate holds for FP32 tiles of 64 rows x 64 units
+(128 lines) as well, for every source and destination layout.
 
 ======================================  ======  ==================
 Path                                    Peak    Needed on average
