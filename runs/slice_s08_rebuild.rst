@@ -63,8 +63,8 @@ is longer than one session.
 3 Progress
 ==========
 
-S08 runs ``make slice-eco`` at 10 threads, to be restarted at 14 threads for the ECO rounds once its final stage
-is done. The following table gives the flow's own figures at each stage that it has reached.
+S08 ran ``make slice-eco`` at 10 threads and was stopped in its detailed route, which was not converging. The
+following table gives the flow's own figures at each stage that it reached.
 
 =======================  ===============================================================
 Stage                    S08
@@ -72,11 +72,12 @@ Stage                    S08
 Synthesis                29,250 logic cells, 4,977 flops, 11 clock gates, 8 SRAMs
 Clock tree               setup +0.7 ps, hold +2.5 ps (after the tree's repair)
 Global route             setup -8.7 ps, TNS -16.3 ps, hold +1.9 ps, no overflow
-Detailed route           1,534 violations after 10 iterations, still running
+Detailed route           1,470 violations after 11 iterations, stopped in the 12th
 =======================  ===============================================================
 
 The detailed route converges slowly. Its violation counts after each iteration were 41,119, 22,671, 22,609,
-8,616, 5,035, 3,659, 2,674, 2,161, 2,002, 1,838 and 1,534, at about 10 minutes an iteration. Most of those left
+8,616, 5,035, 3,659, 2,674, 2,161, 2,002, 1,838, 1,534 and 1,470, at 10 to 20 minutes an iteration, and the
+12th stood at 1,451 at 40%, when the run was stopped. Most of those left
 after the 10th iteration (742 end-of-line keep-outs, 297 shorts, 218 spacing) lie between x = 60 and 80 um and
 y = 40 and 80 um, where the drain crossbar sits between the SRAM columns. The global route's report names the
 banks' read data nets there, at one track over capacity in several gcells during its overflow iterations, which
@@ -94,6 +95,7 @@ are those of the flow's tree stage, before the top's ECO stages, and are not com
 4 Not Done
 ==========
 
-- S08's ECO rounds, the enable's hold after them on the extracted slice, and its whole sign-off run.
+- S08's detailed route to no violations, its ECO rounds, the enable's hold after them on the extracted slice, and
+  its whole sign-off run. The next build of the slice starts from the cause of the stalled region.
 - The top's chain beyond its clock tree, and a sign-off run of either level with the current files.
 - The ``rst_n`` pin term of the slice's assertion enable is exercised by no run (design review P3).

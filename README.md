@@ -50,13 +50,13 @@ Neither layout has been signed off with the current files. S07 and T17 held `sca
 mode, so their enable paths were never timed at sign-off, and their figures in the table above and below come from
 the runs and commits that they name.
 
-The slice is built again from synthesis with the current files (run S08, `runs/slice_s08_rebuild.rst`).
-Its detailed route converges slowly (1,534 violations after 10 iterations, most of them where the drain crossbar
-sits between the SRAM columns), and its ECO rounds and whole sign-off run have not been made. On its clock tree
-database `make scan-enable-paths` read 197 SE pins short of hold in shift at FF (worst -65.7 ps) and 97 at SS
-(worst -81.3 ps), because no repair of the slice had timed the enable. The slice ECO's shift hold repair now leaves
-the enable free, with its setup against the 1 GHz clock of the ECO session set aside for that repair alone, and on
-the same database it left no SE pin short (329 hold buffers, an estimate on placement parasitics).
+The slice was built again from synthesis with the current files (run S08, `runs/slice_s08_rebuild.rst`). Its
+detailed route stopped converging and was stopped at 1,470 violations after 11 iterations, most of them where the
+drain crossbar sits between the SRAM columns, so its ECO rounds and whole sign-off run have not been made. On its
+clock tree database `make scan-enable-paths` read 197 SE pins short of hold in shift at FF (worst -65.7 ps) and 97
+at SS (worst -81.3 ps), because no repair of the slice had timed the enable. The slice ECO's shift hold repair now
+leaves the enable free, with its setup against the 1 GHz clock of the ECO session set aside for that repair alone,
+and on the same database it left no SE pin short (329 hold buffers, an estimate on placement parasitics).
 
 On the top, the committed flow was taken to its clock tree with the current files and S08's views (run T19), where
 all 12,700 endpoints of `scan_en` meet hold in shift at SS and FF (worst +0.1 ps at FF, slice pins included, an
@@ -148,8 +148,9 @@ Closed:
 Open:
 - Sign-off with the current files at both levels. S07 and T17 held `scan_en` constant in every sign-off mode, so
   neither has its enable paths timed at sign-off, and neither was built from the RTL of fc43724.
-  S08's detailed route had not converged (1,534 violations after 10 iterations), and its ECO rounds, the
-  enable's hold after them and its whole sign-off run are open. The top's chain from its clock tree (T19) through
+  S08's detailed route did not converge (stopped at 1,470 violations after 11 iterations, in the drain crossbar
+  region between the SRAM columns), and its ECO rounds, the enable's hold after them and its whole sign-off run
+  are open. The top's chain from its clock tree (T19) through
   its ECO stages and four whole routes is longer than one session.
   `signoff/pending` lists this as `scan_enable_paths`.
 - The `rst_n` pin term of the slice's assertion enable is exercised by no run, since no bench corrupts the slice's
