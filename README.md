@@ -139,10 +139,10 @@ Closed:
 - CI (`.ci/run`): function checks with mutants and coverage at both levels, the slice flow through placement and
   scan stitching, the early runs, the floorplan check, the four-state simulations and the damaged cases of the scan
   input proof, the clamp net check and the ECO session check. The top's early run reads a slice view written from
-  the stitched placement, through which the scan input exception matches its paths, and it passes its three
-  checks with nothing pending. CI passed on a clean clone of 09f155d with an empty HOME and no other environment
-  than PATH in 55.7 minutes at one thread a job, beside the slice flow (13.7 minutes at its default job counts on
-  f8da502). The later commits change the records, this file and the report script of `make scan-enable-paths`,
+  the stitched placement, through which the scan input exception matches its paths, and it passes its three checks
+  with nothing pending. CI passed on a clean clone of 09f155d with an empty HOME and no other environment than PATH
+  in 55.7 minutes at one thread a job, beside the slice flow (13.7 minutes at its default job counts on f8da502).
+  The later commits change the records, the documents, this file and the report script of `make scan-enable-paths`,
   which CI does not run.
 
 Open:
