@@ -56,10 +56,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # ============================================================================
 
 # Scan enable is low in func, so the scan muxes pass functional data and the
-# clock gates follow their enables. In shift it is left free: it switches
-# between shift and capture there, so its paths to every SE pin of the scan
-# flops and clock gates are timed for setup and hold at the shift clock, and
-# so are both inputs of every scan mux.
+# clock gates follow their enables. Shift leaves it free, because it switches
+# between shift and capture, and times its paths to the SE pins.
 if { $mode eq "func" } {
   set_case_analysis 0 [get_ports scan_en]
 }

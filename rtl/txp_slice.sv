@@ -49,15 +49,10 @@ module txp_slice #(
     // Assertion enable
     // ------------------------------------------------------------------------
 
-    // The slice's state is defined only after an edge at which reset_n was 0.
-    // reset_n has no reset of its own, so at the first slice clock edge after
-    // power returns it holds any value. The sequencer opens the slice clock
-    // with the rst_n pin at 0, which holds the assertions off at that edge
-    // after a VDD_SW power-off; at power-on of both rails the first edge can
-    // come before the top's reset has defined the pin, and reset_seen, which
-    // is 0 from the start of a simulation and which only an edge with reset_n
-    // at 0 sets, holds them off there. check_enable reaches only assertions,
-    // so synthesis removes it with reset_seen.
+    // reset_n has no reset, so the first slice clock edge after power returns
+    // can find it at 1 with the state undefined. The assertions wait for the
+    // rst_n pin and for reset_seen, which only a reset edge sets. Synthesis
+    // removes reset_seen and check_enable, which reach only assertions.
     logic reset_seen = 1'b0;
     logic check_enable;
 
