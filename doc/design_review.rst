@@ -113,9 +113,9 @@ P3    The pin term leaves the first UP_RESET edge after a block   low       None
       reset unchecked, and no bench corrupts the slice's                    corrupts the VDD_SW registers at power-off,
       registers at power-off, so no run depends on it.                      where the reset flag would be lost too
 P4    The slice flow repaired hold with ``scan_en`` held at 0     medium    The slice ECO's shift hold repair leaves         slice sign-off, shift at FF
-      or 1, so no path from it to an SE pin was repaired                    ``scan_en`` free
+      or 1, so no path from it to an SE pin was repaired                    ``scan_en`` free                                 (not run yet)
       before shift timed those paths.
-P5    The hand-off Liberty held ``scan_en`` at 0 and had no       low       The views are written with ``scan_en`` free      ``make handoff``
+P5    The hand-off Liberty held ``scan_en`` at 0 and had no       low       The views are written with ``scan_en`` free      ``make handoff`` (not run yet)
       check at its pin.
 P6    The top's final layout predates both changes, and the       medium    None yet. The top's chain from synthesis is      open
       slice views that the top's flow reads now carry a                     longer than one run of the flow
