@@ -103,7 +103,7 @@ Closed:
   reviews, of the strip change and of the assertion enable and free `scan_en`, and the run or check that covers
   each.
 - RTL of both levels at full size (LANES = 16), the reference model, and the self-checking testbench with twelve
-  runs, which pass in `signoff run` at both levels, with coverage and mutants (CI on 09f155d). The sustained workload runs at 128 cycles a tile.
+  runs, which pass in `signoff run` at both levels, with coverage and mutants (CI on ac1b242). The sustained workload runs at 128 cycles a tile.
   The `poweron` run starts the block from the simulator's random state (random start 115) and takes the slices
   through their reset with the acknowledge held through two block resets. It fails on the RTL before fc43724.
 - Constraints of every mode at both levels, with `scan_en` free in shift, which pass `signoff run --early` at both
@@ -140,10 +140,9 @@ Closed:
   scan stitching, the early runs, the floorplan check, the four-state simulations and the damaged cases of the scan
   input proof, the clamp net check and the ECO session check. The top's early run reads a slice view written from
   the stitched placement, through which the scan input exception matches its paths, and it passes its three checks
-  with nothing pending. CI passed on a clean clone of 09f155d with an empty HOME and no other environment than PATH
-  in 55.7 minutes at one thread a job, beside the slice flow (13.7 minutes at its default job counts on f8da502).
-  The later commits change the records, the documents, this file and the report script of `make scan-enable-paths`,
-  which CI does not run.
+  with nothing pending. CI passed on a clean clone of ac1b242 with an empty HOME and no other environment than PATH
+  in 30.5 minutes at its default job counts, and on 09f155d in 55.7 minutes at one thread a job beside the slice
+  flow. The later commits change only the design review and this file.
 
 Open:
 - Sign-off with the current files at both levels. S07 and T17 held `scan_en` constant in every sign-off mode, so
