@@ -103,9 +103,10 @@ Closed:
   reviews, of the strip change and of the assertion enable and free `scan_en`, and the run or check that covers
   each.
 - RTL of both levels at full size (LANES = 16), the reference model, and the self-checking testbench with twelve
-  runs, which pass in `signoff run` at both levels, with coverage and mutants (CI on ac1b242). The sustained workload runs at 128 cycles a tile.
-  The `poweron` run starts the block from the simulator's random state (random start 115) and takes the slices
-  through their reset with the acknowledge held through two block resets. It fails on the RTL before fc43724.
+  runs, which pass in `signoff run` at both levels, with coverage and mutants (CI on ac1b242). The sustained
+  workload runs at 128 cycles a tile. The `poweron` run starts the block from the simulator's random state (random
+  start 115) and takes the slices through their reset with the acknowledge held through two block resets. It fails
+  on the RTL before fc43724.
 - Constraints of every mode at both levels, with `scan_en` free in shift, which pass `signoff run --early` at both
   levels (on S08's placement and the top's synthesis, with S08's views), and the scan input exception of func and
   func_off with its proof on both levels' final netlists (`make scan-in-proof`, run on S07 and T17).
