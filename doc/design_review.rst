@@ -109,9 +109,17 @@ P1    From a random power-on state, the first slice clock edge    medium    The 
 P2    The slice clock can run at the first edge of the top's      medium    The reset flag holds the assertions off there    ``poweron`` from random start
       reset, with the slice ``rst_n`` pin still undefined, so                                                                115
       an enable of the pin and ``reset_n`` alone still fires.
-P3    The pin term leaves the first UP_RESET edge after a block   low       None. The term stands for a simulation that      no run
-      reset unchecked, and no bench corrupts the slice's                    corrupts the VDD_SW registers at power-off,
-      registers at power-off, so no run depends on it.                      where the reset flag would be lost too
+P3    Only the pin term holds the assertions off at the first     low       None in the RTL. The power-off bench's           ``power_off +state_ones``
+      UP_RESET edge after a power-off, since the reset flag                 ``+state_ones`` sets the slice registers to      (``fourstate-ones``) and
+      survives in simulation, and the power-off bench set the               ones, with a full fill queue and a bank          ``+no_pin_term``
+      slice registers to X, which no assertion rejects.                     conflict in an aligned half, when the rail       (``fourstate-bad``). They
+                                                                            falls. Both slice assertions reject that state,  cover the pin term at the
+                                                                            so at the first UP_RESET edge only the pin term  first UP_RESET edge after a
+                                                                            holds them off. ``+no_pin_term`` removes the     power-off with one known slice
+                                                                            term, and both fail there                        state, in RTL. Not a random
+                                                                                                                             state, UP_RESET after a block
+                                                                                                                             reset with the rail off, or
+                                                                                                                             the netlist
 P4    The slice flow repaired hold with ``scan_en`` held at 0     medium    The slice ECO's shift hold repair leaves         slice sign-off, shift at FF
       or 1, so no path from it to an SE pin was repaired                    ``scan_en`` free                                 (not run yet)
       before shift timed those paths.

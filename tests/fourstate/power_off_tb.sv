@@ -133,6 +133,8 @@ module power_off_tb;
   // While the rail is not on, every slice output port is forced to X. Every
   // slice register and SRAM word is also set to X when the rail starts to
   // fall, so after the rail returns the slices hold X until their reset.
+  // +state_ones sets the registers to known values that the slice assertions
+  // reject instead, since X state cannot show what check_enable holds off.
   `define SLICE_PORTS_UNKNOWN(slice) \
     force slice.fill_credit = 1'bx; \
     force slice.drain_valid = 1'bx; \
@@ -149,61 +151,71 @@ module power_off_tb;
     release slice.drain_tag; \
     release slice.scan_out;
 
-  `define SLICE_STATE_LOST(slice) \
-    slice.reset_n                            = 'x; \
-    slice.u_fill_queue.line_valid            = 'x; \
-    slice.u_fill_queue.line_data             = 'x; \
-    slice.u_fill_queue.line_info             = 'x; \
-    slice.u_fill_queue.write_pointer         = 'x; \
-    slice.u_fill_queue.read_pointer          = 'x; \
-    slice.u_fill_queue.count                 = 'x; \
-    slice.u_fill_queue.fill_credit           = 'x; \
+  `define SLICE_STATE_LOST(slice, value) \
+    slice.reset_n                            = value; \
+    slice.u_fill_queue.line_valid            = value; \
+    slice.u_fill_queue.line_data             = value; \
+    slice.u_fill_queue.line_info             = value; \
+    slice.u_fill_queue.write_pointer         = value; \
+    slice.u_fill_queue.read_pointer          = value; \
+    slice.u_fill_queue.count                 = value; \
+    slice.u_fill_queue.fill_credit           = value; \
     for (int entry = 0; entry < 4; entry++) begin \
-      slice.u_fill_queue.entry_data[entry]   = 'x; \
-      slice.u_fill_queue.entry_info[entry]   = 'x; \
+      slice.u_fill_queue.entry_data[entry]   = value; \
+      slice.u_fill_queue.entry_info[entry]   = value; \
     end \
-    slice.u_lane_map.map_valid               = 'x; \
-    slice.u_lane_map.map_aligned             = 'x; \
-    slice.u_lane_map.map_data                = 'x; \
-    slice.u_lane_map.map_bank                = 'x; \
-    slice.u_lane_map.map_word                = 'x; \
-    slice.u_lane_map.map_quarter             = 'x; \
-    slice.u_lane_map.map_same                = 'x; \
-    slice.u_bank_arb.pending                 = 'x; \
-    slice.u_bank_arb.fresh                   = 'x; \
-    slice.u_bank_arb.half                    = 'x; \
-    slice.u_bank_arb.after_winner            = 'x; \
-    slice.u_bank_arb.write_grant             = 'x; \
-    slice.u_bank_arb.write_slot              = 'x; \
-    slice.u_bank_arb.write_enable            = 'x; \
-    slice.u_bank_arb.write_address           = 'x; \
-    slice.u_bank_arb.write_data              = 'x; \
-    slice.u_drain_out.request_valid          = 'x; \
-    slice.u_drain_out.request_info           = 'x; \
-    slice.u_drain_out.read_stage_valid       = 'x; \
-    slice.u_drain_out.read_stage_fp32        = 'x; \
-    slice.u_drain_out.read_stage_shape       = 'x; \
-    slice.u_drain_out.read_stage_unit        = 'x; \
-    slice.u_drain_out.read_stage_tag         = 'x; \
-    slice.u_drain_out.read_stage_mask        = 'x; \
-    slice.u_drain_out.lane_stage_valid       = 'x; \
-    slice.u_drain_out.lane_stage_fp32        = 'x; \
-    slice.u_drain_out.lane_stage_shape       = 'x; \
-    slice.u_drain_out.lane_stage_tag         = 'x; \
-    slice.u_drain_out.lane_stage_mask        = 'x; \
-    slice.u_drain_out.lane_stage_data        = 'x; \
-    slice.u_drain_out.drain_valid            = 'x; \
-    slice.u_drain_out.drain_data             = 'x; \
-    slice.u_drain_out.drain_mask             = 'x; \
-    slice.u_drain_out.drain_tag              = 'x;
+    slice.u_lane_map.map_valid               = value; \
+    slice.u_lane_map.map_aligned             = value; \
+    slice.u_lane_map.map_data                = value; \
+    slice.u_lane_map.map_bank                = value; \
+    slice.u_lane_map.map_word                = value; \
+    slice.u_lane_map.map_quarter             = value; \
+    slice.u_lane_map.map_same                = value; \
+    slice.u_bank_arb.pending                 = value; \
+    slice.u_bank_arb.fresh                   = value; \
+    slice.u_bank_arb.half                    = value; \
+    slice.u_bank_arb.after_winner            = value; \
+    slice.u_bank_arb.write_grant             = value; \
+    slice.u_bank_arb.write_slot              = value; \
+    slice.u_bank_arb.write_enable            = value; \
+    slice.u_bank_arb.write_address           = value; \
+    slice.u_bank_arb.write_data              = value; \
+    slice.u_drain_out.request_valid          = value; \
+    slice.u_drain_out.request_info           = value; \
+    slice.u_drain_out.read_stage_valid       = value; \
+    slice.u_drain_out.read_stage_fp32        = value; \
+    slice.u_drain_out.read_stage_shape       = value; \
+    slice.u_drain_out.read_stage_unit        = value; \
+    slice.u_drain_out.read_stage_tag         = value; \
+    slice.u_drain_out.read_stage_mask        = value; \
+    slice.u_drain_out.lane_stage_valid       = value; \
+    slice.u_drain_out.lane_stage_fp32        = value; \
+    slice.u_drain_out.lane_stage_shape       = value; \
+    slice.u_drain_out.lane_stage_tag         = value; \
+    slice.u_drain_out.lane_stage_mask        = value; \
+    slice.u_drain_out.lane_stage_data        = value; \
+    slice.u_drain_out.drain_valid            = value; \
+    slice.u_drain_out.drain_data             = value; \
+    slice.u_drain_out.drain_mask             = value; \
+    slice.u_drain_out.drain_tag              = value;
+
+  // Three registers differ from ones, because all ones passes every slice
+  // assertion. A count of 4 fills the queue, half 0 keeps the queue head from
+  // being taken, and a zero same-word matrix grants only each bank's winner.
+  `define SLICE_STATE_REJECTED(slice) \
+    slice.u_fill_queue.count                 = 3'd4; \
+    slice.u_bank_arb.half                    = 1'b0; \
+    slice.u_lane_map.map_same                = '0;
 
   event state_lost;
   bit   rail_lost = 1'b0;
   bit   no_isolation;
+  bit   state_ones;
   int   rail_off_cycles = 0;
 
   initial begin
     no_isolation = $test$plusargs("no_isolation");
+    state_ones   = $test$plusargs("state_ones");
   end
 
   always @(negedge rail_on) begin
@@ -212,10 +224,22 @@ module power_off_tb;
     `SLICE_PORTS_UNKNOWN(dut.u_slice1)
     `SLICE_PORTS_UNKNOWN(dut.u_slice2)
     `SLICE_PORTS_UNKNOWN(dut.u_slice3)
-    `SLICE_STATE_LOST(dut.u_slice0)
-    `SLICE_STATE_LOST(dut.u_slice1)
-    `SLICE_STATE_LOST(dut.u_slice2)
-    `SLICE_STATE_LOST(dut.u_slice3)
+    if (state_ones) begin
+      `SLICE_STATE_LOST(dut.u_slice0, '1)
+      `SLICE_STATE_LOST(dut.u_slice1, '1)
+      `SLICE_STATE_LOST(dut.u_slice2, '1)
+      `SLICE_STATE_LOST(dut.u_slice3, '1)
+      `SLICE_STATE_REJECTED(dut.u_slice0)
+      `SLICE_STATE_REJECTED(dut.u_slice1)
+      `SLICE_STATE_REJECTED(dut.u_slice2)
+      `SLICE_STATE_REJECTED(dut.u_slice3)
+      $display("slice registers set to ones with a full fill queue and a bank conflict at cycle %0d", cycle);
+    end else begin
+      `SLICE_STATE_LOST(dut.u_slice0, 'x)
+      `SLICE_STATE_LOST(dut.u_slice1, 'x)
+      `SLICE_STATE_LOST(dut.u_slice2, 'x)
+      `SLICE_STATE_LOST(dut.u_slice3, 'x)
+    end
     -> state_lost;
 
     // Bad input for the check's own test: clamp open while the rail is off
@@ -257,6 +281,23 @@ module power_off_tb;
   always @(posedge clk_core) begin
     if (rail_lost) begin
       rail_off_cycles++;
+    end
+  end
+
+  // Bad input for the check's own test: assertion enable without the pin
+  // term. Icarus evaluates a force from anything but a whole net only once,
+  // so each enable is a net of its own.
+  wire slice0_enable = dut.u_slice0.reset_n && dut.u_slice0.reset_seen;
+  wire slice1_enable = dut.u_slice1.reset_n && dut.u_slice1.reset_seen;
+  wire slice2_enable = dut.u_slice2.reset_n && dut.u_slice2.reset_seen;
+  wire slice3_enable = dut.u_slice3.reset_n && dut.u_slice3.reset_seen;
+
+  initial begin
+    if ($test$plusargs("no_pin_term")) begin
+      force dut.u_slice0.check_enable = slice0_enable;
+      force dut.u_slice1.check_enable = slice1_enable;
+      force dut.u_slice2.check_enable = slice2_enable;
+      force dut.u_slice3.check_enable = slice3_enable;
     end
   end
 
