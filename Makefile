@@ -58,7 +58,9 @@ SLICE_SYNTH_INPUTS      = $(call setting,$(SLICE_CONFIG),VERILOG_FILES) \
                           $(PROJECT)/constraints/txp_slice.sdc \
                           $(wildcard $(PROJECT)/flow/common/*)
 SLICE_FLOORPLAN_INPUTS := $(addprefix $(PROJECT)/flow/txp_slice/,floorplan.tcl pdn.tcl pins.tcl)
+SLICE_PLACE_INPUTS     := $(PROJECT)/flow/txp_slice/crossbar_padding.tcl
 SLICE_SCAN_INPUTS      := $(PROJECT)/scripts/scan_stitch.tcl
+SLICE_ROUTE_INPUTS     := $(PROJECT)/flow/txp_slice/route_layers.tcl
 SLICE_CTS_INPUTS       := $(addprefix $(PROJECT)/flow/txp_slice/,clock_tree_setup.tcl clock_tree_repair.tcl)
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-scan slice-cts slice-grt slice-route \
@@ -81,7 +83,7 @@ $(SLICE_WORK)/floorplan.digest: FORCE
 	$(call digest,$(SLICE_FLOORPLAN_INPUTS),$(SLICE_CONFIG),Floorplan)
 
 $(SLICE_WORK)/place.digest: FORCE
-	$(call digest,,$(SLICE_CONFIG),Placement)
+	$(call digest,$(SLICE_PLACE_INPUTS),$(SLICE_CONFIG),Placement)
 
 $(SLICE_WORK)/scan.digest: FORCE
 	$(call digest,$(SLICE_SCAN_INPUTS),$(SLICE_CONFIG),)
@@ -90,7 +92,7 @@ $(SLICE_WORK)/cts.digest: FORCE
 	$(call digest,$(SLICE_CTS_INPUTS),$(SLICE_CONFIG),Clock)
 
 $(SLICE_WORK)/route.digest: FORCE
-	$(call digest,,$(SLICE_CONFIG),Routing)
+	$(call digest,$(SLICE_ROUTE_INPUTS),$(SLICE_CONFIG),Routing)
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -148,10 +148,16 @@ set freed [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $freed
 repair_timing_helper
 
-# Shift paths run QN to SI between neighbouring flops. Hold repair sees them
-# with scan_en held at 1, and the func case is restored after it.
-set_case_analysis 1 [get_ports scan_en]
+# Shift hold, as shift signs it off: scan_en free, so that its paths to the
+# SE pins are repaired with the QN to SI paths between neighbouring flops.
+# Against the 1 GHz clock of this session the enable's tree reads hundreds of
+# ps short of setup, and repair_timing would then refuse hold buffers on it;
+# its setup is timed in shift at 10 ns, so it is set aside for this repair,
+# and the func case is restored after it.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
 set_dont_use $freed

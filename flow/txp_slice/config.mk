@@ -59,6 +59,11 @@ export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(PROJECT_FLOW)/flow_checks.tcl
 
+# The drain crossbar's first cells get free sites beside them in detailed
+# placement (crossbar_padding.tcl).
+export CROSSBAR_PAD_SITES      = 2
+export PRE_DETAIL_PLACE_TCL    = $(SLICE_FLOW)/crossbar_padding.tcl
+
 # Run S04 left 17 pins at SS and 35 at FF up to 5% over Liberty's 320 ps
 # after extraction, so repair aims 10% under the limits.
 export SLEW_MARGIN             = 10
@@ -83,7 +88,9 @@ export HOLD_SLACK_MARGIN       = 8
 # Routing
 # ----------------------------------------------------------------------------
 
-# Hold buffers from repair at global route need their supply pins joined.
+# Global routing capacity by layer (route_layers.tcl). Hold buffers from
+# repair at global route need their supply pins joined.
+export PRE_GLOBAL_ROUTE_TCL    = $(SLICE_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_FLOW)/connect_supplies.tcl
 
 # ----------------------------------------------------------------------------

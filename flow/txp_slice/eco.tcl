@@ -61,6 +61,7 @@ unset_dont_use $freed
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use $freed
