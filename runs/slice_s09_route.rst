@@ -1,0 +1,68 @@
+.. ============================================================================
+.. slice_s09_route.rst  Slice routed with crossbar padding and layer capacity
+.. ============================================================================
+
+==================================================
+Slice S09: Crossbar Padding and Layer Capacity
+==================================================
+
+1 Cause
+=======
+
+S08's detailed route stalled between the SRAM columns. The 512 read data nets of the eight banks fan out to
+4,106 AND-OR cells, the first level of the drain crossbar, and the placer put all of them between x = 50 and
+80 um. The global route's overflow iterations named those read data nets in every overflowing gcell, and the
+router's violations after its 10th iteration (742 end-of-line keep-outs, 297 shorts, 218 spacing) were on M2
+and M3 at the cells' pins. The global router had filled M2 and M3 as far as the upper layers (52%, 63%, 45%,
+44% and 24% on M2 to M6), and the placer's routability mode inflated the region by only 1%.
+
+2 Fix
+=====
+
+Commit a909f0f changes three things in the slice flow.
+
+- ``crossbar_padding.tcl`` gives each of the 4,106 cells two free sites on each side in detailed placement.
+  Global placement was tried with the same padding and ignored it once the ports were buffered (its movable
+  area did not change), so only detailed placement reads it.
+- ``route_layers.tcl`` sets the global routing adjustments of M2 to M6 to 0.45, 0.35, 0.15, 0.10 and 0.10 in
+  place of 0.25 on every layer. Each direction keeps its capacity, and routes move off the pin layers.
+- The tree's hold repair leaves ``scan_en`` free with its setup set aside, as the ECO round does. Of 84 endpoints
+  short of hold (worst -55.2 ps at the SE pin of the reset capture flop), all were repaired to +3.2 ps or better
+  with two buffers and one resize, at placement parasitics.
+
+Three variants ran from the same synthesis (29,250 logic cells, 4,977 flops) at 5 threads each: no padding, one
+site and two sites, all with the new layer adjustments. One site missed the flow's setup floor at global route
+(-32.3 ps), since timing at this stage moves by tens of ps with small placement changes. The other two were
+routed, and two sites was kept and routed again at 10 threads.
+
+3 Results
+=========
+
+The following table compares the flow's own figures with S08.
+
+=======================  =====================  =====================  =====================
+Stage                    S08                    S09, no padding        S09, two sites
+=======================  =====================  =====================  =====================
+Global route setup       -8.7 ps                -7.5 ps                -4.7 ps
+Global route hold        +1.9 ps                n/a                    -4.4 ps
+M2 demand                138,462                105,675                106,632
+Violations, iteration 0  41,119                 36,161                 34,811
+Violations, iteration 1  22,671                 stopped                17,327
+Violations, iteration 10 1,534                  stopped                652
+=======================  =====================  =====================  =====================
+
+S09's violation counts after each iteration were 34,811, 17,327, 18,292, 5,292, 2,907, 2,133, 1,596, 1,149, 876,
+787, 652, 571, 477, 456 and 398, at 10 to 26 minutes an iteration. ``runs/slice_s09_drc.png`` shows its 652
+violations after the 10th iteration over the outline and the banks, and ``runs/slice_s08_drc.png`` S08's 1,534
+at the same point (both drawn by ``scripts/drc_picture.py`` from the router's reports, with the boxes from
+``scripts/drc_boxes.tcl``). The violations still gather where the crossbar sits, at x = 55 to 75 um and y = 45
+to 75 um, in fewer numbers.
+
+4 Not Done
+==========
+
+- S09's detailed route was still running after its 14th iteration (398 violations) when the work was landed, so
+  its final stage, its ECO rounds, the enable's hold on the extracted slice and its whole sign-off run are open.
+  The ECO round routes the whole slice again from the global routes, which at this rate takes as long again.
+- The global route's hold of -4.4 ps (S08: +1.9 ps) is left to the ECO round's hold repair.
+- The padding's effect on timing was judged on one placement of each variant only.
