@@ -223,8 +223,9 @@ PWR_DOWN                                        ``pwr_off_req`` rises 12 cycles 
                                                 is shown 6 cycles after ``pwr_off_ack`` rises
 PWR_UP with the slices off                      ``pwr_off_req`` falls 9 cycles after its beat, and the completion is
                                                 shown 23 cycles after ``pwr_off_ack`` falls
-DESC                                            First read 17 to 47 cycles after its last beat, by source layout
-                                                and size
+DESC                                            First read 17 to 16 + 2 x BH cycles after its last beat, where
+                                                BH is the rows of a block of the source layout (section 4.3),
+                                                so at most 80
 ==============================================  =================================================================
 
 6 Configuration Registers
