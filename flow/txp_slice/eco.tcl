@@ -82,10 +82,12 @@ foreach inst $moved {
 }
 check_placement -verbose
 
-# Every net on a new, resized or moved cell is routed again. The detailed
-# router is then run over the whole slice from the global routes, as in the
-# route stage: started from the old wires it stalled near 600 violations
-# after 16 iterations, where the route stage reaches none in 14.
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again; the rest of the routing stays. The whole slice took about as long
+# to route again as the route stage, and the stall of the earlier attempt
+# that kept the old wires (near 600 violations after 16 iterations, S06)
+# followed a repair on empty wire load models, which changed many more
+# cells than a repair on the extracted parasitics does.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -104,12 +106,10 @@ utl::info FLW 960 "ECO: [dict size $touched] nets with changed pins."
 
 global_connect
 global_route -end_incremental
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
   }
 }
 

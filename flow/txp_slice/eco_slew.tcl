@@ -251,9 +251,8 @@ foreach inst [$block getInsts] {
 foreach net $rewired {
   dict set touched [$net getName] $net
 }
-if { [dict size $touched] == 0 } {
-  utl::error FLW 983 "ECO: the repair changed no cell."
-}
+# With no pin over a limit the round changes nothing, and the routing is
+# written as it came.
 utl::info FLW 980 "ECO: [dict size $touched] nets with changed pins."
 
 global_connect
