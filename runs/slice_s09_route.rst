@@ -58,11 +58,50 @@ at the same point (both drawn by ``scripts/drc_picture.py`` from the router's re
 ``scripts/drc_boxes.tcl``). The violations still gather where the crossbar sits, at x = 55 to 75 um and y = 45
 to 75 um, in fewer numbers.
 
-4 Not Done
+4 Route Again at 14 Threads
+===========================
+
+The route stage was started again on the same global route at 14 threads (``make slice-route
+NUM_CORES=14``), since the earlier run had ended with its session. Its violation counts after each iteration
+were the same as at 10 threads through the 14th (34,811 ... 456, 398), so the router's result does not depend
+on the thread count here. The first iterations took 15 to 25 minutes. From the 10th on each took 13 to 20
+minutes, and the machine's load read 1.4 while the run was alone in its 11th, so a few workers, in the crossbar
+region where the violations are, appear to set the length of each iteration, and more threads would not shorten
+the tail. The run was still in its
+15th iteration when the work was landed, and a stopped router keeps nothing.
+
+5 Route in Parts
+================
+
+Since a stopped route starts again from its global route, the route stage now runs the detailed router in parts
+(``flow/txp_slice/route_part.tcl``, ``ROUTE_PART_ITERATIONS = 8``, so that a part ends after its 9th
+iteration). Each part starts from the database that the part before wrote and is kept, so that make resumes a
+stopped route from its last part. The part that ends with no violation repairs antennas as the stock stage does
+and writes ``5_2_route.odb``, from which the stock flow goes on with fill.
+
+Tried on a copy of S09's global route at 12 threads, beside the run of section 4:
+
+- The first part (a script of the same arguments ahead of the committed one) ended after 9 iterations with 876
+  violations in 1 h 51 min, the count of the whole run after the same iteration.
+- The second part, run by the committed stage from the first part's database, kept all 37,993 nets' wires. Its
+  first iteration read 980 violations in about 8 minutes, where a route from the global route starts at 34,811.
+  It was still running when the work was landed, so how its later iterations converge is open.
+
+6 The Crossbar Region
+=====================
+
+A count on S09's global route database (cells whose inputs take a bank's read data, and cell area over each
+5 um square) shows where the crossbar sits. All of them lie between x = 45 and 80 um and y = 35 and 95 um, 40 to
+80 to a 5 um square at 40 to 50% of the square's area, and none lies west of x = 45 um, so the read data of
+the west bank column run some 40 um across the slice to reach them. The violations of sections 3 and 4 lie in
+that region. Spreading the crossbar west, where the cells fill 50 to 60% of each square, has not been tried.
+
+7 Not Done
 ==========
 
-- S09's detailed route was still running after its 14th iteration (398 violations) when the work was landed, so
-  its final stage, its ECO rounds, the enable's hold on the extracted slice and its whole sign-off run are open.
-  The ECO round routes the whole slice again from the global routes, which at this rate takes as long again.
-- The global route's hold of -4.4 ps (S08: +1.9 ps) is left to the ECO round's hold repair.
+- S09's detailed route to no violations, its final stage, its ECO rounds, the enable's hold on the extracted
+  slice and its whole sign-off run. The committed route stage resumes from the last part that is kept in the
+  build.
+- The global route's hold of -4.4 ps (S08: +1.9 ps) is left to the ECO round's hold repair. The first ECO round
+  now routes again only the nets whose pins changed, which has not run on S09.
 - The padding's effect on timing was judged on one placement of each variant only.

@@ -54,9 +54,14 @@ The slice was built again from synthesis with the current files (run S08, `runs/
 detailed route stalled at 1,470 violations where the 512 bank read data nets meet the drain crossbar's first
 cells. Commit a909f0f pads those cells by two sites in detailed placement, moves global routes off M2 and M3 by
 layer adjustments, and repairs the enable's hold at the clock tree with `scan_en` free. Its build (run S09,
-`runs/slice_s09_route.rst`) has 652 violations after 10 iterations against S08's 1,534 and was at 398 after 14,
-still routing, when this was written (`runs/slice_s09_drc.png`). Its ECO rounds and whole sign-off run are not
-made. On S08's clock tree database `make scan-enable-paths` read 197 SE pins short of hold in shift at FF (worst
+`runs/slice_s09_route.rst`) has 652 violations after 10 iterations against S08's 1,534 and 398 after 14
+(`runs/slice_s09_drc.png`), at 13 to 20 minutes an iteration in the tail, where a few workers in the crossbar
+region set the pace whatever the thread count. The detailed route is longer than a working session and a stopped
+router keeps nothing, so the route stage now runs it in parts of nine iterations, each saved, and make resumes
+a stopped route from its last part (`flow/txp_slice/route_part.tcl`). On a copy of S09's global route the first
+part ended with 876 violations, and the second, run by the committed stage, started from the first part's wires
+at 980 and was still routing when this was written. The first ECO round now routes again only the nets whose
+pins changed. S09's ECO rounds and whole sign-off run are not made. On S08's clock tree database `make scan-enable-paths` read 197 SE pins short of hold in shift at FF (worst
 -65.7 ps) and 97 at SS, because no repair of the slice had timed the enable. The tree's hold repair of S09 and the
 slice ECO's shift hold repair now leave the enable free, with its setup against the 1 GHz clock of the session
 set aside for that repair alone.
@@ -154,8 +159,10 @@ Open:
   neither has its enable paths timed at sign-off, and neither was built from the RTL of fc43724.
   S08's detailed route did not converge (1,470 violations after 11 iterations, in the drain crossbar region).
   S09, with the crossbar padding and layer adjustments of a909f0f, converges faster (398 after 14 iterations)
-  but had not finished, and its ECO rounds, the enable's hold after them and its whole sign-off run are open. The top's chain from its clock tree (T19) through
-  its ECO stages and four whole routes is longer than one session.
+  but has not finished; its route resumes from the last saved part, and its ECO rounds, the enable's hold after
+  them and its whole sign-off run are open. All of S09's crossbar cells lie east of x = 45 um, so the west bank
+  column's read data cross some 40 um of the slice; spreading the crossbar has not been tried. The top's chain
+  from its clock tree (T19) through its ECO stages and four whole routes is longer than one session.
   `signoff/pending` lists this as `scan_enable_paths`.
 - The sign-off command's gate-level runs replace the `poweron` run's random start with their own, which matters
   little, because netlists carry no assertions.
