@@ -152,7 +152,8 @@ Closed:
   the stitched placement, through which the scan input exception matches its paths, and it passes its three checks
   with nothing pending. CI passed on a clean clone of a909f0f with an empty HOME and no other environment than PATH
   in 51.0 minutes beside the slice's detailed route at 10 threads (ac1b242: 30.5 minutes alone at its default job
-  counts). Later commits change only documents, run records and the picture scripts.
+  counts). Later commits change documents, run records, the picture scripts, the slice's ECO scripts and its
+  route stage, which CI does not run; `make -n ci` reads the changed Makefile and slice settings without error.
 
 Open:
 - Sign-off with the current files at both levels. S07 and T17 held `scan_en` constant in every sign-off mode, so
