@@ -61,7 +61,6 @@ SLICE_FLOORPLAN_INPUTS := $(addprefix $(PROJECT)/flow/txp_slice/,floorplan.tcl p
 SLICE_PLACE_INPUTS     := $(PROJECT)/flow/txp_slice/crossbar_padding.tcl
 SLICE_SCAN_INPUTS      := $(PROJECT)/scripts/scan_stitch.tcl
 SLICE_ROUTE_INPUTS     := $(PROJECT)/flow/txp_slice/route_layers.tcl
-SLICE_DROUTE_INPUTS    := $(PROJECT)/flow/txp_slice/route_part.tcl
 SLICE_CTS_INPUTS       := $(addprefix $(PROJECT)/flow/txp_slice/,clock_tree_setup.tcl clock_tree_repair.tcl)
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-scan slice-cts slice-grt slice-route \
@@ -94,9 +93,6 @@ $(SLICE_WORK)/cts.digest: FORCE
 
 $(SLICE_WORK)/route.digest: FORCE
 	$(call digest,$(SLICE_ROUTE_INPUTS),$(SLICE_CONFIG),Routing)
-
-$(SLICE_WORK)/droute.digest: FORCE
-	$(call digest,$(SLICE_DROUTE_INPUTS),$(SLICE_CONFIG),Detailed)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -150,7 +146,6 @@ $(SLICE_WORK)/cts.done: $(SLICE_WORK)/scan.done $(SLICE_WORK)/cts.digest
 ROUTE_SETUP_FLOOR      ?= -20
 
 $(SLICE_WORK)/grt.done: $(SLICE_WORK)/cts.done $(SLICE_WORK)/route.digest
-	rm -f $(SLICE_WORK)/route_part*
 	$(SLICE) clean_route
 	$(SLICE) grt
 	@awk -v floor=$(ROUTE_SETUP_FLOOR) '/"globalroute__timing__setup__ws"/ { found = 1; \
@@ -158,40 +153,7 @@ $(SLICE_WORK)/grt.done: $(SLICE_WORK)/cts.done $(SLICE_WORK)/route.digest
 	   END { exit !found || low }' FS=: $(SLICE_LOGS)/5_1_grt.json
 	touch $@
 
-# The detailed route runs in parts (route_part.tcl), each from the database
-# of the part before. A part that is done is kept, so that make resumes a
-# stopped route from its last part; parts older than the global route or the
-# settings are dropped. The part that ends with no violation writes
-# 5_2_route.odb, and the stock flow goes on from there with fill. The router
-# counts its iterations from 0 and ends a part after the iteration numbered
-# ROUTE_PART_ITERATIONS, so a part of 8 runs nine.
-ROUTE_PARTS_MAX        ?= 8
-
-$(SLICE_WORK)/route.done: $(SLICE_WORK)/grt.done $(SLICE_WORK)/droute.digest
-	@for input in $(SLICE_WORK)/grt.done $(SLICE_WORK)/droute.digest; do \
-	  if test $$input -nt $(SLICE_WORK)/route_part1.done; then rm -f $(SLICE_WORK)/route_part*; fi; \
-	done
-	@rm -f $(SLICE_RESULTS)/5_2_route.odb
-	@part=1; input=5_1_grt.odb; \
-	while test -f $(SLICE_WORK)/route_part$$part.done; do \
-	  input=5_2_route_part$$part.odb; part=$$((part + 1)); \
-	done; \
-	while :; do \
-	  test $$part -le $(ROUTE_PARTS_MAX) || { echo "route: violations left after $(ROUTE_PARTS_MAX) parts"; exit 1; }; \
-	  echo "route: part $$part from $$input"; \
-	  ROUTE_PART_IN=$$input ROUTE_PART_OUT=5_2_route_part$$part.odb \
-	  ROUTE_PART_REPORT=$(SLICE_WORK)/reports/asap7/txp_slice/base/5_route_part$$part.drc.rpt \
-	  ROUTE_PART_STATUS=$(SLICE_WORK)/route_part$$part.status \
-	    $(SLICE) run RUN_SCRIPT=$(PROJECT)/flow/txp_slice/route_part.tcl RUN_LOG_NAME_STEM=5_2_route_part$$part \
-	    >/dev/null || exit 1; \
-	  count=$$(cat $(SLICE_WORK)/route_part$$part.status) || exit 1; \
-	  echo "route: part $$part left $$count violations"; \
-	  if test "$$count" = 0; then break; fi; \
-	  test -s $(SLICE_RESULTS)/5_2_route_part$$part.odb || exit 1; \
-	  touch $(SLICE_WORK)/route_part$$part.done; \
-	  input=5_2_route_part$$part.odb; part=$$((part + 1)); \
-	done
-	test -s $(SLICE_RESULTS)/5_2_route.odb
+$(SLICE_WORK)/route.done: $(SLICE_WORK)/grt.done
 	$(SLICE) route
 	touch $@
 

@@ -94,14 +94,6 @@ export PRE_GLOBAL_ROUTE_TCL    = $(SLICE_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_FLOW)/connect_supplies.tcl
 
 # ----------------------------------------------------------------------------
-# Detailed routing
-# ----------------------------------------------------------------------------
-
-# The detailed route runs in parts of this many iterations (route_part.tcl),
-# each saved, so that a stopped route resumes from its last part.
-export ROUTE_PART_ITERATIONS   = 8
-
-# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 
