@@ -70,22 +70,23 @@ region where the violations are, appear to set the length of each iteration, and
 the tail. The run was still in its
 15th iteration when the work was landed, and a stopped router keeps nothing.
 
-5 Route in Parts
-================
+5 Route in Parts, Withdrawn
+===========================
 
-Since a stopped route starts again from its global route, the route stage now runs the detailed router in parts
-(``flow/txp_slice/route_part.tcl``, ``ROUTE_PART_ITERATIONS = 8``, so that a part ends after its 9th
-iteration). Each part starts from the database that the part before wrote and is kept, so that make resumes a
-stopped route from its last part. The part that ends with no violation repairs antennas as the stock stage does
-and writes ``5_2_route.odb``, from which the stock flow goes on with fill.
-
-Tried on a copy of S09's global route at 12 threads, beside the run of section 4:
+Since a stopped route starts again from its global route, a route stage in parts was tried: the router ran for a
+fixed number of iterations from the database that the part before wrote, each part was kept, and make resumed a
+stopped route from its last part (commit 530ff45, reverted by 6c00908). On a copy of S09's global route at 12
+threads, beside the run of section 4:
 
 - The first part (a script of the same arguments ahead of the committed one) ended after 9 iterations with 876
   violations in 1 h 51 min, the count of the whole run after the same iteration.
-- The second part, run by the committed stage from the first part's database, kept all 37,993 nets' wires. Its
-  first iteration read 980 violations in about 8 minutes, where a route from the global route starts at 34,811.
-  It was still running when the work was landed, so how its later iterations converge is open.
+- The second part, run by the committed stage from the first part's database, kept all 37,993 nets' wires. It
+  read 980 violations after its first iteration (8.6 minutes) and 980 after its second, and stopped in its third
+  with ``[ERROR DRT-1231] Pin u_drain_out.drain_data\[187\]$_DFFE_PP_/SE does not have access point``.
+
+The top's ECO routes stopped in the same way where a stored route meets a pin away from the access points that the
+router computes again (runs T13 and T16). A route stage that fails on resume is worse than the stock single route,
+so the stage was reverted. A resume that takes up the wires of each such net and goes on was not written.
 
 6 The Crossbar Region
 =====================
@@ -100,8 +101,8 @@ that region. Spreading the crossbar west, where the cells fill 50 to 60% of each
 ==========
 
 - S09's detailed route to no violations, its final stage, its ECO rounds, the enable's hold on the extracted
-  slice and its whole sign-off run. The committed route stage resumes from the last part that is kept in the
-  build.
+  slice and its whole sign-off run. The route stage starts from the global route each time and has not finished
+  within a working session.
 - The global route's hold of -4.4 ps (S08: +1.9 ps) is left to the ECO round's hold repair. The first ECO round
   now routes again only the nets whose pins changed, which has not run on S09.
 - The padding's effect on timing was judged on one placement of each variant only.

@@ -57,11 +57,10 @@ layer adjustments, and repairs the enable's hold at the clock tree with `scan_en
 `runs/slice_s09_route.rst`) has 652 violations after 10 iterations against S08's 1,534 and 398 after 14
 (`runs/slice_s09_drc.png`), at 13 to 20 minutes an iteration in the tail, where a few workers in the crossbar
 region set the pace whatever the thread count. The detailed route is longer than a working session and a stopped
-router keeps nothing, so the route stage now runs it in parts of nine iterations, each saved, and make resumes
-a stopped route from its last part (`flow/txp_slice/route_part.tcl`). On a copy of S09's global route the first
-part ended with 876 violations, and the second, run by the committed stage, started from the first part's wires
-at 980 and was still routing when this was written. The first ECO round now routes again only the nets whose
-pins changed. S09's ECO rounds and whole sign-off run are not made. On S08's clock tree database `make scan-enable-paths` read 197 SE pins short of hold in shift at FF (worst
+router keeps nothing. A route in saved parts was tried and withdrawn: its second part, resumed from the first
+part's wires, stopped with DRT-1231 on a pin whose stored route meets it away from its access points. The first
+ECO round now routes again only the nets whose pins changed. S09's ECO rounds and whole sign-off run are not
+made. On S08's clock tree database `make scan-enable-paths` read 197 SE pins short of hold in shift at FF (worst
 -65.7 ps) and 97 at SS, because no repair of the slice had timed the enable. The tree's hold repair of S09 and the
 slice ECO's shift hold repair now leave the enable free, with its setup against the 1 GHz clock of the session
 set aside for that repair alone.
@@ -152,16 +151,16 @@ Closed:
   the stitched placement, through which the scan input exception matches its paths, and it passes its three checks
   with nothing pending. CI passed on a clean clone of a909f0f with an empty HOME and no other environment than PATH
   in 51.0 minutes beside the slice's detailed route at 10 threads (ac1b242: 30.5 minutes alone at its default job
-  counts). Later commits change documents, run records, the picture scripts, the slice's ECO scripts and its
-  route stage, which CI does not run; `make -n ci` reads the changed Makefile and slice settings without error.
+  counts). Later commits change documents, run records, the picture scripts and the slice's ECO scripts, which
+  CI does not run.
 
 Open:
 - Sign-off with the current files at both levels. S07 and T17 held `scan_en` constant in every sign-off mode, so
   neither has its enable paths timed at sign-off, and neither was built from the RTL of fc43724.
   S08's detailed route did not converge (1,470 violations after 11 iterations, in the drain crossbar region).
   S09, with the crossbar padding and layer adjustments of a909f0f, converges faster (398 after 14 iterations)
-  but has not finished; its route resumes from the last saved part, and its ECO rounds, the enable's hold after
-  them and its whole sign-off run are open. All of S09's crossbar cells lie east of x = 45 um, so the west bank
+  but has not finished within a working session, and a route resumed from saved wires stopped on DRT-1231; its
+  ECO rounds, the enable's hold after them and its whole sign-off run are open. All of S09's crossbar cells lie east of x = 45 um, so the west bank
   column's read data cross some 40 um of the slice; spreading the crossbar has not been tried. The top's chain
   from its clock tree (T19) through its ECO stages and four whole routes is longer than one session.
   `signoff/pending` lists this as `scan_enable_paths`.
