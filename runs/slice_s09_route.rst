@@ -64,11 +64,12 @@ to 75 um, in fewer numbers.
 The route stage was started again on the same global route at 14 threads (``make slice-route
 NUM_CORES=14``), since the earlier run had ended with its session. Its violation counts after each iteration
 were the same as at 10 threads through the 14th (34,811 ... 456, 398), so the router's result does not depend
-on the thread count here. The first iterations took 15 to 25 minutes. From the 10th on each took 13 to 20
-minutes, and the machine's load read 1.4 while the run was alone in its 11th, so a few workers, in the crossbar
-region where the violations are, appear to set the length of each iteration, and more threads would not shorten
-the tail. The run was still in its
-15th iteration when the work was landed, and a stopped router keeps nothing.
+on the thread count here, and the 15th ended with 376. The first iterations took 15 to 25 minutes. The 10th to
+the 15th took 14, 18, 26, 45, 39 and 52 minutes, with the router's CPU time only 1.4 times its elapsed time in
+each, and the machine's load read 1.4 while the run was alone in its 11th. A few workers, in the crossbar region
+where the violations are, set the length of each iteration, and they took longer in each (the CPU time of an
+iteration grew from 33 to 72 minutes), so more threads would not shorten the tail. The run was stopped in its
+16th iteration, after 5 h 18 min, as not converging within a working session; a stopped router keeps nothing.
 
 5 Route in Parts, Withdrawn
 ===========================

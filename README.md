@@ -54,9 +54,10 @@ The slice was built again from synthesis with the current files (run S08, `runs/
 detailed route stalled at 1,470 violations where the 512 bank read data nets meet the drain crossbar's first
 cells. Commit a909f0f pads those cells by two sites in detailed placement, moves global routes off M2 and M3 by
 layer adjustments, and repairs the enable's hold at the clock tree with `scan_en` free. Its build (run S09,
-`runs/slice_s09_route.rst`) has 652 violations after 10 iterations against S08's 1,534 and 398 after 14
-(`runs/slice_s09_drc.png`), at 13 to 20 minutes an iteration in the tail, where a few workers in the crossbar
-region set the pace whatever the thread count. The detailed route is longer than a working session and a stopped
+`runs/slice_s09_route.rst`) has 652 violations after 10 iterations against S08's 1,534 and 376 after 15
+(`runs/slice_s09_drc.png` shows the 10th), and was stopped in its 16th after 5 h 18 min at 14 threads: from the
+10th iteration on, a few workers in the crossbar region set the pace of each iteration whatever the thread count,
+and took longer in each (14 to 52 minutes an iteration). The detailed route is longer than a working session and a stopped
 router keeps nothing. A route in saved parts was tried and withdrawn: its second part, resumed from the first
 part's wires, stopped with DRT-1231 on a pin whose stored route meets it away from its access points. The first
 ECO round now routes again only the nets whose pins changed. S09's ECO rounds and whole sign-off run are not
@@ -158,8 +159,8 @@ Open:
 - Sign-off with the current files at both levels. S07 and T17 held `scan_en` constant in every sign-off mode, so
   neither has its enable paths timed at sign-off, and neither was built from the RTL of fc43724.
   S08's detailed route did not converge (1,470 violations after 11 iterations, in the drain crossbar region).
-  S09, with the crossbar padding and layer adjustments of a909f0f, converges faster (398 after 14 iterations)
-  but has not finished within a working session, and a route resumed from saved wires stopped on DRT-1231; its
+  S09, with the crossbar padding and layer adjustments of a909f0f, converges faster (376 after 15 iterations)
+  but not within a working session, and a route resumed from saved wires stopped on DRT-1231; its
   ECO rounds, the enable's hold after them and its whole sign-off run are open. All of S09's crossbar cells lie east of x = 45 um, so the west bank
   column's read data cross some 40 um of the slice; spreading the crossbar has not been tried. The top's chain
   from its clock tree (T19) through its ECO stages and four whole routes is longer than one session.
