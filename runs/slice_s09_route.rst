@@ -68,7 +68,8 @@ on the thread count here, and the 15th ended with 376. The first iterations took
 the 15th took 14, 18, 26, 45, 39 and 52 minutes, with the router's CPU time only 1.4 times its elapsed time in
 each, and the machine's load read 1.4 while the run was alone in its 11th. A few workers, in the crossbar region
 where the violations are, set the length of each iteration, and they took longer in each (the CPU time of an
-iteration grew from 33 to 72 minutes), so more threads would not shorten the tail. The run was stopped in its
+iteration grew from 33 to 72 minutes), so more threads would not shorten the tail. The 13th to the 15th ran
+beside the route of section 5 at 12 threads and, in the 15th, a CI run. The run was stopped in its
 16th iteration, after 5 h 18 min, as not converging within a working session; a stopped router keeps nothing.
 
 5 Route in Parts, Withdrawn
