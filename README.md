@@ -150,10 +150,9 @@ Closed:
   scan stitching, the early runs, the floorplan check, the four-state simulations and the damaged cases of the scan
   input proof, the clamp net check and the ECO session check. The top's early run reads a slice view written from
   the stitched placement, through which the scan input exception matches its paths, and it passes its three checks
-  with nothing pending. CI passed on a clean clone of a909f0f with an empty HOME and no other environment than PATH
-  in 51.0 minutes beside the slice's detailed route at 10 threads (ac1b242: 30.5 minutes alone at its default job
-  counts). Later commits change documents, run records, the picture scripts and the slice's ECO scripts, which
-  CI does not run.
+  with nothing pending. CI passed on a clean clone of b6ac281 with an empty HOME and no other environment than PATH
+  in 25.5 minutes at its default job counts, beside the slice's detailed route in its tail. Later commits change
+  only documents, run records and `signoff/pending`.
 
 Open:
 - Sign-off with the current files at both levels. S07 and T17 held `scan_en` constant in every sign-off mode, so
