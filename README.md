@@ -151,7 +151,7 @@ Closed:
   input proof, the clamp net check and the ECO session check. The top's early run reads a slice view written from
   the stitched placement, through which the scan input exception matches its paths, and it passes its three checks
   with nothing pending. CI passed on a clean clone of b6ac281 with an empty HOME and no other environment than PATH
-  in 25.5 minutes at its default job counts, beside the slice's detailed route in its tail. Later commits change
+  in 25.5 minutes at its default job counts, with no other run on the machine. Later commits change
   only documents, run records and `signoff/pending`.
 
 Open:
