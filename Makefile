@@ -171,8 +171,12 @@ SLICE_ECO_RESULTS      := $(SLICE_WORK)/results/asap7/txp_slice/eco
 # extracted result, which leaves the routing as it is. 6_route.* keeps the
 # first round's result as the second round's input. The third repairs slew,
 # capacitance and clock slew with wider margins and routes the changed nets.
+# The fourth repairs the paths from input ports (a clock gate's enable, and
+# the delay cells of port registers) on global route estimates, and the fifth
+# chooses those delay cells again on its extraction and repairs hold; each
+# routes its changed nets.
 .PHONY: slice-eco
-slice-eco: $(SLICE_WORK)/eco_slew.done
+slice-eco: $(SLICE_WORK)/eco_delay.done
 
 $(SLICE_WORK)/eco.digest: FORCE
 	$(call digest,$(PROJECT)/flow/txp_slice/eco.tcl $(PROJECT)/constraints/txp_slice.sdc,$(SLICE_CONFIG),Finishing)
@@ -182,6 +186,12 @@ $(SLICE_WORK)/eco_vt.digest: FORCE
 
 $(SLICE_WORK)/eco_slew.digest: FORCE
 	$(call digest,$(PROJECT)/flow/txp_slice/eco_slew.tcl,$(SLICE_CONFIG),Finishing)
+
+$(SLICE_WORK)/eco_port.digest: FORCE
+	$(call digest,$(PROJECT)/flow/txp_slice/eco_port.tcl,$(SLICE_CONFIG),Finishing)
+
+$(SLICE_WORK)/eco_delay.digest: FORCE
+	$(call digest,$(addprefix $(PROJECT)/flow/txp_slice/,eco_delay.tcl port_delay.tcl),$(SLICE_CONFIG),Finishing)
 
 $(SLICE_WORK)/eco.done: $(SLICE_WORK)/final.done $(SLICE_WORK)/eco.digest
 	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_WORK)/logs/asap7/txp_slice/eco $(SLICE_WORK)/reports/asap7/txp_slice/eco
@@ -206,6 +216,22 @@ $(SLICE_WORK)/eco_slew.done: $(SLICE_WORK)/eco_vt.done $(SLICE_WORK)/eco_slew.di
 	for suffix in odb spef; do cp $(SLICE_ECO_RESULTS)/6_final.$$suffix $(SLICE_ECO_RESULTS)/6_eco_slew_in.$$suffix; done
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_eco_slew_in.sdc
 	$(SLICE_ECO) run RUN_SCRIPT=$(PROJECT)/flow/txp_slice/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew
+	$(SLICE_ECO) do-6_report
+	$(SLICE_ECO) do-gds
+	touch $@
+
+$(SLICE_WORK)/eco_port.done: $(SLICE_WORK)/eco_slew.done $(SLICE_WORK)/eco_port.digest
+	for suffix in odb spef; do cp $(SLICE_ECO_RESULTS)/6_final.$$suffix $(SLICE_ECO_RESULTS)/6_eco_port_in.$$suffix; done
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_eco_port_in.sdc
+	$(SLICE_ECO) run RUN_SCRIPT=$(PROJECT)/flow/txp_slice/eco_port.tcl RUN_LOG_NAME_STEM=6_0_eco_port
+	$(SLICE_ECO) do-6_report
+	$(SLICE_ECO) do-gds
+	touch $@
+
+$(SLICE_WORK)/eco_delay.done: $(SLICE_WORK)/eco_port.done $(SLICE_WORK)/eco_delay.digest
+	for suffix in odb spef; do cp $(SLICE_ECO_RESULTS)/6_final.$$suffix $(SLICE_ECO_RESULTS)/6_eco_delay_in.$$suffix; done
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_eco_delay_in.sdc
+	$(SLICE_ECO) run RUN_SCRIPT=$(PROJECT)/flow/txp_slice/eco_delay.tcl RUN_LOG_NAME_STEM=6_0_eco_delay
 	$(SLICE_ECO) do-6_report
 	$(SLICE_ECO) do-gds
 	touch $@
