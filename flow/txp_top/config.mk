@@ -127,6 +127,11 @@ export HOLD_SLACK_MARGIN       = 25
 
 export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_FLOW)/connect_supplies.tcl
 
+# The slice output nets are held from repair (floorplan.tcl, bands.tcl). The
+# global route stage's repair cloned a clamp on such a net and stopped on
+# ODB-0373 (raw_drain_data[168], run T20), so it clones no gate.
+export SKIP_GATE_CLONING       = 1
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
