@@ -175,9 +175,10 @@ SLICE_ECO_RESULTS      := $(SLICE_WORK)/results/asap7/txp_slice/eco
 # the delay cells of port registers) on global route estimates, and the fifth
 # chooses those delay cells again on its extraction and repairs hold; each
 # routes its changed nets. The sixth swaps thresholds for hold, which keeps
-# the routing.
+# the routing, and the seventh puts a buffer between each input port and the
+# logic that it reaches and routes the changed nets.
 .PHONY: slice-eco
-slice-eco: $(SLICE_WORK)/eco_hold_vt.done
+slice-eco: $(SLICE_WORK)/eco_port_buffer.done
 
 $(SLICE_WORK)/eco.digest: FORCE
 	$(call digest,$(PROJECT)/flow/txp_slice/eco.tcl $(PROJECT)/constraints/txp_slice.sdc,$(SLICE_CONFIG),Finishing)
@@ -196,6 +197,9 @@ $(SLICE_WORK)/eco_delay.digest: FORCE
 
 $(SLICE_WORK)/eco_hold_vt.digest: FORCE
 	$(call digest,$(PROJECT)/flow/txp_slice/eco_hold_vt.tcl,$(SLICE_CONFIG),Finishing)
+
+$(SLICE_WORK)/eco_port_buffer.digest: FORCE
+	$(call digest,$(PROJECT)/flow/txp_slice/eco_port_buffer.tcl,$(SLICE_CONFIG),Finishing)
 
 $(SLICE_WORK)/eco.done: $(SLICE_WORK)/final.done $(SLICE_WORK)/eco.digest
 	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_WORK)/logs/asap7/txp_slice/eco $(SLICE_WORK)/reports/asap7/txp_slice/eco
@@ -244,6 +248,14 @@ $(SLICE_WORK)/eco_hold_vt.done: $(SLICE_WORK)/eco_delay.done $(SLICE_WORK)/eco_h
 	for suffix in odb spef; do cp $(SLICE_ECO_RESULTS)/6_final.$$suffix $(SLICE_ECO_RESULTS)/6_eco_hold_vt_in.$$suffix; done
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_eco_hold_vt_in.sdc
 	$(SLICE_ECO) run RUN_SCRIPT=$(PROJECT)/flow/txp_slice/eco_hold_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_vt
+	$(SLICE_ECO) do-6_report
+	$(SLICE_ECO) do-gds
+	touch $@
+
+$(SLICE_WORK)/eco_port_buffer.done: $(SLICE_WORK)/eco_hold_vt.done $(SLICE_WORK)/eco_port_buffer.digest
+	for suffix in odb spef; do cp $(SLICE_ECO_RESULTS)/6_final.$$suffix $(SLICE_ECO_RESULTS)/6_eco_port_buffer_in.$$suffix; done
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_eco_port_buffer_in.sdc
+	$(SLICE_ECO) run RUN_SCRIPT=$(PROJECT)/flow/txp_slice/eco_port_buffer.tcl RUN_LOG_NAME_STEM=6_0_eco_port_buffer
 	$(SLICE_ECO) do-6_report
 	$(SLICE_ECO) do-gds
 	touch $@

@@ -164,7 +164,7 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
 	$(TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP_WORK)/final.done: $(TOP_WORK)/route.done $(TOP_WORK)/final.digest $(SLICE_WORK)/eco_hold_vt.done
+$(TOP_WORK)/final.done: $(TOP_WORK)/route.done $(TOP_WORK)/final.digest $(SLICE_WORK)/eco_port_buffer.done
 	$(TOP) clean_finish
 	$(TOP) do-finish
 	$(TOP) do-gds
