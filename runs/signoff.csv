@@ -4,18 +4,18 @@ txp_slice,bench_power_to_ns,3538
 txp_slice,bench_tile_cycles,128
 txp_slice,bench_tile_cycles_blocked,128
 txp_slice,bench_tile_cycles_swizzled,128
-txp_slice,cell_area_um2,5402.24
+txp_slice,cell_area_um2,5458.66
 txp_slice,core_area_um2,12899.6
 txp_slice,die_area_um2,13121
 txp_slice,excepted_endpoints,0
 txp_slice,exceptions,1
-txp_slice,hold_slack_ns,0.002478
+txp_slice,hold_slack_ns,0.00714
 txp_slice,period_ns,1
-txp_slice,power_mw,67.6156
-txp_slice,setup_slack_ns,0.004394
-txp_slice,synth_cells,33082
-txp_slice,timed_endpoints,22716
-txp_slice,wire_length_um,403529
+txp_slice,power_mw,68.06
+txp_slice,setup_slack_ns,0.012681
+txp_slice,synth_cells,32975
+txp_slice,timed_endpoints,27704
+txp_slice,wire_length_um,419805
 txp_top,bench_power_from_ns,1490
 txp_top,bench_power_to_ns,3538
 txp_top,bench_tile_cycles,128
