@@ -21,7 +21,8 @@ checks only, its DRC was not checked beyond the router's 0 markers, and T18 was 
 first builds with the assertion enable and ``scan_en`` free in shift (fc43724), and their figures are the flow's
 own: S08's, S09's and S10's timing is their global route's and their DRC figure the router's count at the last
 iteration recorded (S08 and S09 stopped, S09 after its 15th iteration; S10 finished with 0 after its 8th). S10's second row
-is the flow's report after extraction of its last ECO round. T19's come
+is the flow's report after extraction of its third ECO round, and its third row the whole sign-off run after its seventh
+(SIGNOFF PASS). T19's come
 from the flow's clock tree stage in its flow mode, before any ECO.
 
 =========  =======  ==============  =========  ===========  ========  ========  =====  ==========  =====================
@@ -62,6 +63,7 @@ S08        slice    detailed route  -8.7       -16.3        +1.9      0         
 S09        slice    detailed route  -4.7       -4.8         -4.4      0         376    5,430       slice_s09_route
 S10        slice    detailed route  -18.3      -317.1       +6.7      0         0      5,492       slice_s10_region
 S10        slice    ECO rounds      -12.6      -12.6        -19.2     0         0      5,499       slice_s10_region
+S10        slice    sign-off        +12.7      0            +7.1      0         0      5,459       slice_s10_port
 T19        top      clock tree      -392.5     -66,268.2    -527.2    n/a       n/a    n/a         slice_s08_rebuild
 B01        bench    RTL             n/a        n/a          n/a       n/a       n/a    n/a         bench_b01_tile_rate
 =========  =======  ==============  =========  ===========  ========  ========  =====  ==========  =====================

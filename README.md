@@ -17,15 +17,16 @@ SRAM at the west end and the coalescer's eight SRAMs east of the middle.
 
 ## Targets and results
 
-The targets of the specification are listed below with the measured figure, the run that made it and the commit.
+The targets of the specification are listed below with the measured figure, the run that made it and the commit. The
+slice's figures of S10 come from the flow of commit 9565b1b and its sign-off run recorded at a905e39.
 Timing before the clock tree uses ideal clocks and parasitics estimated from placement, and every figure that
 depends on the SRAM macros rests on their typical-only timing view, so it is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_core at SS, slice | 1.000 ns, setup slack >= 0 | +4.4 ps, SIGNOFF PASS of the whole slice run | S07, 084f2ef |
+| clk_core at SS, slice | 1.000 ns, setup slack >= 0 | +12.7 ps, SIGNOFF PASS of the whole slice run with `scan_en` free in shift | S10, flow of 9565b1b |
 | clk_core at SS, top | 1.000 ns, setup slack >= 0 | +7.6 ps in func and func_off, +10.2 ps in shift, whole sign-off run with the scan input exception of func and func_off (T15: -24.3 ps on 21 `rst_n` paths) | T17, 1b8466a |
-| Hold at SS and FF | >= 0 | slice +2.5 ps at FF, sign-off; top +4.1 ps at FF in every mode, sign-off; both with `scan_en` held constant, so its paths untimed. `scan_en` in shift at the clock tree stage (`make scan-enable-paths`, estimates): top +0.1 ps at FF; slice -65.7 ps at FF on 197 SE pins before its ECO (S08), +72.2 ps at FF on all 4,988 after its threshold round (S10, extracted) | S07; T17; T19, S08 and S10 |
+| Hold at SS and FF | >= 0 | slice +7.1 ps, the worst over the corners, sign-off with `scan_en` free in shift; top +4.1 ps at FF in every mode, sign-off with `scan_en` held constant, so its enable's paths untimed; top's `scan_en` in shift at the clock tree stage (`make scan-enable-paths`, estimate): +0.1 ps at FF | S10 (9565b1b); T17; T19 |
 | Throughput, 64 x 64 BF16 tile | <= 128 cycles | 128 (row-major, 8 x 4 blocked and swizzled sources) | bench `+test=workload`, 264c669 |
 | Drain read latency | <= 7 cycles | 6 cycles, fixed by design, checked by an RTL assertion | bench, 264c669 |
 | Insertion delay, skew | <= 595 ps, <= 100 ps | flat: insertion up to 652.4 ps at SS (a coalescer SRAM's clock pin) against 595 ps, skew 166.6 ps at SS and 118.7 ps at FF (T15: 666.3, 179.2 and 133.2 ps); port registers within 43.9 ps of their mean at SS, 34.5 ps at TT and 29.6 ps at FF at sign-off against 50 ps; register clock pin slew 40.6 ps at TT against 60 ps | `make clock-flat` and sign-off, T17 |
@@ -42,42 +43,26 @@ depends on the SRAM macros rests on their typical-only timing view, so it is an 
 
 ## Status
 
-Leonid-TXP is not signed off. Its last whole sign-off runs are S07 for the slice (SIGNOFF PASS, commit 084f2ef)
-and T17 for the top (SIGNOFF OPEN, flow of 1b8466a), and both predate two changes of commit fc43724. The slice's
-assertions now read an enable that stays low until a reset has defined the slice's state, and shift leaves
-`scan_en` free at both levels, so that its paths to the SE pins are timed for setup and hold at the shift clock.
-Neither layout has been signed off with the current files: the slice's layout with them (S10) ends its whole
-sign-off run with SIGNOFF FAIL on slack and record, and the top has none. S07 and T17 held `scan_en` constant in every sign-off
-mode, so their enable paths were never timed at sign-off, and their figures in the table above and below come from
-the runs and commits that they name.
+Leonid-TXP is not signed off: the slice is, and the top is not. The slice's layout with the current files is run
+S10 after its seven ECO rounds (flow of commit 9565b1b, `runs/slice_s10_region.rst` and `runs/slice_s10_port.rst`),
+and its whole sign-off run ends SIGNOFF PASS (`runs/slice_s10_signoff2.txt`): setup +12.7 ps at SS, hold +7.1
+ps, a buffer at every input port, with `scan_en` free in shift. `runs/signoff.csv` holds that run's figures. The
+top's last layout is T17 (flow of 1b8466a), built with the slice of S07 and with `scan_en` held constant in every
+sign-off mode, and its whole sign-off run ends SIGNOFF OPEN.
 
-The slice was built again from synthesis with the current files (run S08, `runs/slice_s08_rebuild.rst`), and its
-detailed route stalled where the 512 bank read data nets meet the drain crossbar. Commit a909f0f pads the
-crossbar's first cells in detailed placement, moves global routes off M2 and M3 and repairs the enable's hold at the
-clock tree with `scan_en` free; its build (run S09, `runs/slice_s09_route.rst`) still did not converge (376
-violations after 15 iterations and 5 h 18 min). S09's placement showed the cause: global placement packed the
-drain crossbar's 6,100 cells between x = 50 and 85 um (`runs/slice_s09_crossbars.png`). Commit 4cd544e places
-that crossbar in a region of its own at global placement, a box of 25.2 x 107 um with every third row blocked,
-and removes the region before detailed placement. Its build (run S10, flow of 4cd544e, `runs/slice_s10_region.rst`,
-`runs/slice_s10_crossbars.png`) has no global route overflow, setup -18.3 ps at SS on an input port path, and
-routes to 0 violations in 8 iterations and 1 h 26 min at 10 threads (26,595 and 8,723 after the first two,
-against S09's 34,811 and 17,327).
-
-S10's three ECO rounds (`make slice-eco`) ran on its final stage (setup -30.7 ps, hold -1.2 ps, 34 slew pins). The
-first round rerouted 336 nets to 0 violations, and after the threshold round the slice reads setup -12.8 ps on one
-endpoint (`fill_valid` to the fill clock gate), hold -19.2 ps on 15 endpoints (`fill_data` ports into
-`u_fill_queue.line_data`, where the round's hold repair reported that it could not reach its margin), 47 pins over
-the slew limit and 3 over the capacitance limit. The slew round brought slew and capacitance to 0 pins and rerouted its
-18 nets to 0 violations; setup (-12.6 ps) and hold (-19.2 ps) on those port paths are left, and their repair has
-not been attempted. The slice's whole sign-off run on S10 (`runs/slice_s10_signoff.txt`) ends SIGNOFF FAIL: 26 checks pass (LVS, DRC, electrical, equivalence, gate-level
-simulation, mutants, drop and the rest), slack fails on those port paths (setup -13.6 ps at SS in func, hold -21.3
-ps at FF on 15 endpoints in func and shift), and record fails because S10's figures differ from S07's recorded
-ones (hold, timed endpoints, wire length); the figures were not recorded for a failing layout.
+The slice's drain crossbar is placed in a region of its own at global placement (a box of 25.2 x 107 um with
+every third row blocked, removed before detailed placement), and S10 routes to 0 violations in 8 iterations.
+`make slice-eco` then runs seven rounds on the routed database: design rules, setup and hold with a reroute of
+the changed nets; threshold swaps; slew and capacitance; the input port paths on global route estimates (the fill
+clock gate's enable and the delay cells of the port registers); the same delay cells on the extraction with hold
+repair; threshold swaps for hold; and a buffer between each input port and its logic. In the last round the fill
+clock gate `_57968_` gets its enable through a BUFx6f_ASAP7_75t_SL of its own, moves towards its gated tree's
+root buffer and is clocked through another. The record gives each round's figures and what was not done.
 
 On the top, the committed flow was taken to its clock tree with the current files and S08's views (run T19), where
 all 12,700 endpoints of `scan_en` meet hold in shift at SS and FF (worst +0.1 ps at FF, slice pins included, an
 estimate on placement parasitics), since the top's flow times the enable's hold. The top's chain from there
-through its ECO stages and four whole routes is longer than one session, so T17 stays the top's last layout.
+through its ECO stages and four whole routes has not been run, so T17 stays the top's last layout.
 
 T17's whole sign-off run (`runs/top_t17_excerpt.txt`) passes 29 checks and leaves electrical open on one pin:
 `u_slice3/fill_data[282]`, whose edge reads 356.8 ps at SS, 345.9 ps at TT and 340.8 ps at FF against 320 ps.
@@ -126,11 +111,9 @@ Closed:
 - Constraints of every mode at both levels, with `scan_en` free in shift, which pass `signoff run --early` at both
   levels (on S08's placement and the top's synthesis, with S08's views), and the scan input exception of func and
   func_off with its proof on both levels' final netlists (`make scan-in-proof`, run on S07 and T17).
-- The slice from RTL to GDS, three ECO rounds, and SIGNOFF PASS of its whole run (run S07, with the constraints
-  and RTL before fc43724).
-- The slice from RTL to GDS with the current files (S10): the drain crossbar in its own region at global
-  placement, the detailed route to 0 violations in 8 iterations, and its three ECO rounds, each routed to 0
-  violations, with no pin over the slew or capacitance limit after them.
+- The slice with the current files (S10, flow of 9565b1b): built from an empty build folder from synthesis through
+  its seven ECO rounds, the detailed route and each rerouting round at 0 violations, and SIGNOFF PASS of its whole
+  run (setup +12.7 ps, hold +7.1 ps, `scan_en` free in shift), whose figures `runs/signoff.csv` records.
 - The top from RTL to GDS through its ECO stages, each routed again as a whole with its own threshold swaps, and a
   whole sign-off run on T17 in which every check but electrical passes: lock, size, placement, structure, design,
   equiv, grid, frozen, bench, parasitics, slack, crossings, corners, LVS, macros, routing, power, coverage,
@@ -167,13 +150,12 @@ Closed:
   the drawing target `make slice-crossbar-picture`, none of which CI runs.
 
 Open:
-- Sign-off with the current files at both levels. S07 and T17 held `scan_en` constant in every sign-off mode, so
-  neither has its enable paths timed at sign-off, and neither was built from the RTL of fc43724.
-  The slice's layout with the current files (S10) is routed and through its ECO rounds, and its port paths miss
-  setup and hold (setup -12.6 ps on one endpoint and hold -19.2 ps on 15, flow's report after its ECO rounds); its
-  enable's paths meet hold in shift (+72.2 ps at FF after the threshold round, `make scan-enable-paths`). The top's chain
-  from its clock tree (T19) through its ECO stages and four whole routes is longer than one session.
+- Sign-off of the top with the current files. T17, its last layout, held `scan_en` constant in every sign-off
+  mode and was built with the slice of S07 and the RTL before fc43724. The top has not been built with S10's
+  views: its chain from its clock tree (T19) through its ECO stages and four whole routes has not been run.
   `signoff/pending` lists this as `scan_enable_paths`.
+- The slice's project scripts (`make scan-slice`, `make slvt-check`, `make scan-in-proof`, `make ir-sum`,
+  `make handoff`) were not run on S10's final layout; their slice figures above are S07's.
 - The sign-off command's gate-level runs replace the `poweron` run's random start with their own, which matters
   little, because netlists carry no assertions.
 - Electrical on T17: `u_slice3/fill_data[282]` at 356.8 ps at SS, 345.9 ps at TT and 340.8 ps at FF against
@@ -202,9 +184,8 @@ Open:
 - The stored digests of the first two ECO rounds (`eco_clock`, `eco`) predate commits bfec6a9 and 0e03d21, and the
   threshold stages of T12, T14 and T15 read `eco_vt.tcl`, which the slew passes changed, so a make would redo the
   top's chain from `eco_clock`. Whether T08a was routed with the committed `eco_route.tcl` was not established.
-  `make signoff` has not run from a clean checkout, since the top's chain from synthesis through its stages and
-  four whole routes takes longer than one session, and a rebuild of the slice from a clean clone was stopped at
-  its detailed route for memory.
+  `make signoff` has not run from a clean checkout: the slice's part has (S10, from an empty build folder), and
+  the top's chain from synthesis through its stages and four whole routes has not.
 - Every ECO stage of the top is judged on an extraction that a whole reroute keeps only in part (T17: 10 nets over
   the slew limit after a repair with a 20% margin; T18: the `rst_n` paths at -21.9 ps where the session's worst
   path read +21.3 ps, and a BUFx2 from the slew repair left driving 38.5 fF to a slice input).
@@ -254,7 +235,7 @@ Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the i
 | `.ci/run` | The CI test command: installs missing Debian packages, then `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through placement and scan stitching, `signoff run --early` on both levels, the floorplan check, the four-state simulations and the damaged cases of the scan input proof, the clamp net check and the ECO session check |
 | `make slice-place`, `make top-place` | Synthesis, floorplan and placement of each level |
-| `make slice-final`, `make slice-eco` | The slice to GDS, and the three ECO rounds on the routed database |
+| `make slice-final`, `make slice-eco` | The slice to GDS, and the seven ECO rounds on the routed database |
 | `make slice-crossbar-picture` | The two crossbars' cells over the banks of a slice database (`CROSSBAR_DB`, `CROSSBAR_PNG`) |
 | `make top-scan`, `make top-cts`, `make top-route`, `make top-final` | The top's later stages, each from the one before |
 | `make top-eco` | The top's two ECO rounds on the routed database (clock repeaters, then timing repair and the M8/M9 mesh) |
