@@ -144,10 +144,9 @@ Closed:
   scan stitching, the early runs, the floorplan check, the four-state simulations and the damaged cases of the scan
   input proof, the clamp net check and the ECO session check. The top's early run reads a slice view written from
   the stitched placement, through which the scan input exception matches its paths, and it passes its three checks
-  with nothing pending. CI passed on a clean clone of 4cd544e (the crossbar region) with an empty HOME and no
-  other environment than PATH in 34.2 minutes at its default job counts, beside the slice's ECO rounds at 14
-  threads. Later commits change documents, run records, pictures, `signoff/pending`, the two picture scripts and
-  the drawing target `make slice-crossbar-picture`, none of which CI runs.
+  with nothing pending. CI passed on a clean clone of a905e39 (the slice's recorded figures) with an empty HOME and no
+  other environment than PATH in 18.5 minutes at its default job counts. Later commits change documents and run
+  records only, which CI does not run.
 
 Open:
 - Sign-off of the top with the current files. T17, its last layout, held `scan_en` constant in every sign-off
